@@ -1,0 +1,34 @@
+# Matelica-MRE build and checks. Every result lands in build/.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 4
+SIGNOFF ?= signoff
+LEVELS := mre_slice mre_lookup mre_top
+
+.PHONY: all test ci cases check-cases bench mutants early signoff clean
+
+all: test
+
+# TEST CASES
+cases:
+	$(PYTHON) model/mre_model.py --write tests/cases
+
+check-cases:
+	$(PYTHON) scripts/check_cases.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/mre_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/mre_top.toml -j $(JOBS) --only mutants --out build/signoff/mutants
+
+-include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+test ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

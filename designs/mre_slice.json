@@ -1,0 +1,75 @@
+{
+  "top": "mre_slice",
+  "files": [
+    "rtl/mre_pkg.sv",
+    "rtl/mre_clock_gate.sv",
+    "rtl/mre_sram_bitmap.sv",
+    "rtl/mre_sram_rewrite.sv",
+    "rtl/mre_slice_queue.sv",
+    "rtl/mre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    }
+  ],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "mre_tb",
+    "files": [
+      "rtl/mre_sram_hash.sv",
+      "rtl/mre_lookup_way.sv",
+      "rtl/mre_lookup_job_buffer.sv",
+      "rtl/mre_lookup.sv",
+      "rtl/mre_sync.sv",
+      "rtl/mre_reset_sync.sv",
+      "rtl/mre_reset_pipeline.sv",
+      "rtl/mre_hub_fabric.sv",
+      "rtl/mre_hub_core.sv",
+      "rtl/mre_hub.sv",
+      "rtl/mre_station_centre.sv",
+      "rtl/mre_station_side.sv",
+      "rtl/mre_copy_buffer.sv",
+      "rtl/mre_top.sv",
+      "tb/mre_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mre_model.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mre_slice/config.mk",
+    "sdc": [
+      "constraints/mre_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

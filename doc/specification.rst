@@ -1,0 +1,265 @@
+Matelica-MRE block specification
+================================
+
+Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in a 64-port 25GbE metro provider switch. For every multicast descriptor it sends one copy to each member egress port of the descriptor's group, and gives each copy its own 22-byte backbone header. The chip carries two engines, one per ingress pipeline. The block is built in ASAP7 at 1.19 GHz as a strip between the ingress pipeline to the north and the traffic manager to the south. It holds one lookup partition (``mre_lookup``), four identical replication slices (``mre_slice``) and a thin top level (``mre_top``) with its own clock H-tree, about 113,000 cells and 20 SRAM macros in all. Ports, registers and the outcome of every conflict are given in the Matelica-MRE interface note.
+
+Function
+--------
+
+A descriptor carries an I-SID, the SPsourceID nickname of the source bridge, an ECT ID and a packet handle. The lookup partition forms the backbone group address from nickname and I-SID and looks it up, together with the ECT ID, in an 8-way hash table of eight 256 x 64 banks. The table holds 2,048 parity-protected entries for 1,024 groups. Each way hashes the 48-bit key in its own way, so software can place an entry in any of its eight buckets. A hit gives a 10-bit group index, and the job (group index, ECT ID, I-SID, nickname, handle) is broadcast to all four slices.
+
+Each slice owns 16 egress ports. It reads the group's 16-bit pruned-tree bitmap from two 256 x 34 banks (two groups a word, each half with its own parity), then walks the set bits one port a cycle. For each port it reads the rewrite entry at {port, ECT ID} from a 256 x 32 bank (B-VID, PCP, DEI, tagging, parity) and builds the header from B-DA, the slice's B-SA register, B-TAG and I-TAG. Each slice emits at most one copy a cycle on its own valid/ready bus. A group that spans all 64 ports therefore sustains one descriptor every 16 cycles, and a group with at most one port in each slice sustains one descriptor a cycle.
+
+Software loads every table and register through a 32-bit AHB-Lite slave on the 400 MHz fabric clock.
+
+Pipeline
+--------
+
+The edge at which a descriptor is taken is edge 0. Every partition port is registered next to its pin, so no combinational path crosses a partition boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 0
+     - descriptor input register
+     - lookup
+   * - 1
+     - key and eight bank addresses, each register beside its bank
+     - lookup
+   * - 2
+     - hash bank read (address latched in the macro)
+     - lookup
+   * - 3
+     - per-way compare and parity
+     - lookup
+   * - 4
+     - way select, job buffer output register
+     - lookup
+   * - 5
+     - centre broadcast station
+     - top
+   * - 6
+     - west or east broadcast station
+     - top
+   * - 7
+     - job input register
+     - slice
+   * - 8
+     - bitmap bank read (queue bypassed when empty)
+     - slice
+   * - 9
+     - bitmap register after parity check and half select
+     - slice
+   * - 10
+     - rewrite bank read for the first port
+     - slice
+   * - 11
+     - header and copy output register
+     - slice
+   * - 12
+     - head of the copy-bus retiming buffer, which drives the copy port
+     - top
+
+The first copy is offered 12 cycles after its descriptor is taken. The specification's limit is 15 cycles.
+
+The port iterator finds the lowest set bit of the current bitmap and clears it in the same cycle. The bitmap of the next job is fetched while the current one is walked, so a job with all 16 ports set takes exactly 16 cycles and the next job starts without a bubble.
+
+Flow control
+------------
+
+Slices take jobs without back-pressure. The lookup keeps one credit counter per slice, starting at ``JOB_QUEUE_DEPTH``, and issues a job only while all four counters are non-zero. Every job takes one credit from every slice. A slice returns a credit when the job leaves its job input stage for the bitmap read, whether it was queued or bypassed the queue. Issue to returned credit takes 9 cycles (lookup output register, two stations, slice input register and bitmap read one way, the slice's credit register and two stations back), so a queue of 9 or more entries sustains one job a cycle. We set ``JOB_QUEUE_DEPTH`` to 12 and accept 8 to 16.
+
+The lookup pipeline never stalls between its input register and its job buffer. The lookup withdraws ``desc_ready`` while the job buffer has less free room than the descriptors already in flight.
+
+Each copy bus leaves its slice through a retiming buffer of at least four entries in the top's south band. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low (the interface allows three). The buffer drops ``copy_ready`` while it still has room for all of them. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready.
+
+Table access
+------------
+
+The hub serves one AHB transfer at a time. It crosses to ``core_clk`` with a four-phase request and acknowledge, holding address and data stable, and the AHB data phase waits until the acknowledge returns. A 64-bit hash entry is written through a staging register and committed by the write of its high word.
+
+For an access to its own banks or registers, the lookup withdraws ``desc_ready`` for one cycle and uses the empty slot that follows through its pipeline. Accesses therefore never wait for traffic to pause.
+
+Accesses to slice tables and registers bypass the job buffer and the slice queues and take no credit. The lookup sends such an access on the job bus with only its slice's valid. A pending slice access has priority on the job bus: the lookup holds its job buffer output for one cycle and sends the access, and the lost cycle is absorbed by ``desc_ready``. The slice holds the access in a one-entry register and applies it ahead of any later job, pausing its bitmap fetch or its walk for one cycle. Only one access is outstanding in the engine, so that register never overflows. A job issued after the access sees the new word, and a job already queued may see either. Read data and the completion of writes return through the stations to the hub.
+
+A drain marker lets software know when a group index can be reused. A write to ``DRAIN`` puts a marker into the lookup pipeline at an access slot, behind every descriptor taken before it. The marker passes the job buffer and every slice queue like a job, takes no bitmap read and makes no copy. When it reaches a slice's walk, every earlier job in that slice has read all its table words, and the slice reports it. ``drain_done`` is set once all four slices have reported. Before a group index is given to another group, software invalidates the old hash entry, starts a drain and waits for ``drain_done``. Without this, a job of the old group that waits behind a stalled copy bus would read the new group's bitmap.
+
+Parity
+------
+
+Every table word carries even parity, written by the hardware. ``CONTROL.parity_invert`` makes later writes store inverted parity, so that software can test the checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word with bad parity
+     - outcome
+     - counted in
+   * - any of the eight hash words read by a descriptor
+     - no job; sticky ``hash_parity_error``
+     - ``PARITY_ERRORS``
+   * - the bitmap half of a job's group
+     - no copy in that slice for that job
+     - slice ``BITMAP_PARITY_ERRORS``
+   * - the rewrite entry of a copy
+     - the copy is sent, with ``copy_last`` as usual and ``copy_error`` high, and the traffic manager drops it
+     - slice ``REWRITE_PARITY_ERRORS``
+
+A bad rewrite entry is found after earlier copies of the same job have left, so dropping the copy in the slice would lose ``copy_last``. The copy is sent and marked instead.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low, and each is synchronised once in the hub. Outside the two synchronisers every flip-flop has a synchronous reset or none, because ASAP7 scan flip-flops have no asynchronous reset.
+
+The synchronised core reset passes two more registers, which resynchronise its assertion, and then a register pipeline of equal depth to every partition and to the top's own logic. Every core register thus leaves reset on the same edge. A gate register fed from the second stage onward drives ``desc_ready`` and every copy valid low after the third ``core_clk`` edge that follows the fall of ``core_rst_n``. The gate closes before the reset reaches any partition and opens one edge after the last stage has released. The ports therefore switch on ``core_clk`` only, and the neighbours never see them change inside their setup window. A core reset pulse of any width that resets the synchroniser has the full effect.
+
+After a core reset the hardware clears every table word in 256 cycles, all banks at once, so no lookup reads an unwritten word. ``desc_ready`` stays low and table accesses wait until the clear has ended. A core reset therefore empties every table, and software loads them again. An AHB transfer that needs the core side while the core is in reset, or that a core reset cuts, ends with ERROR. The core side keeps ``core_up`` low during its reset and for 16 cycles after it, so the fabric side always sees a reset, however short.
+
+A fabric reset leaves the core side, its tables and its traffic untouched. After its reset the fabric side raises no request until the synchronised acknowledge and the synchronised core-busy flag are both low, so a late acknowledge of a transfer cut by the reset is never taken for a new one. An AHB slave cannot refuse an address phase, and the master may start a transfer in the first cycle after ``fab_rst_n`` rises, while the synchronised reset is still asserted. The address capture register and its pending flag therefore keep sampling in those cycles, and a captured transfer holds ``ahb_hreadyout`` low until the reset has ended and the transfer is served.
+
+Memories
+--------
+
+All memories are single-port ASAP7 macros, each behind its own wrapper. The macro model drives unknown read data after a cycle without ``ce_in``, so read data is registered in the cycle after the read and never held in the macro. The kit's model also ORs each write into the old word, so our own four-state simulation uses a model whose write replaces the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - word
+   * - hash bank, one per way
+     - ``fakeram_256x64``
+     - 8 in ``mre_lookup``
+     - 16.72 x 42.0
+     - valid, key, group index, parity
+   * - bitmap banks, two groups a word
+     - ``fakeram7_256x34``
+     - 2 per slice
+     - 8.93 x 42.0
+     - 2 x (16 port bits and parity)
+   * - rewrite table, {port, ECT ID}
+     - ``fakeram7_256x32``
+     - 1 per slice
+     - 8.36 x 42.0
+     - B-VID, PCP, DEI, tagging, parity
+
+Group G lives in bitmap bank G[9], word G[8:1], half G[0]. The macros have a typical timing view only, so timing derates them by 10%. Their pins lie on M4 along one long edge and need 50 ps of hold at every corner.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 840 ps (1.19 GHz)
+     - everything but the AHB side of the hub
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz), asynchronous
+     - the AHB side of the hub
+
+The period is 32 ports of 25 Gb/s over a 672-bit minimum frame (84 bytes with preamble and gap): 672 / (32 x 25 Gb/s) = 840 ps. The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz with ``scan_en`` high. Scan is full, chains never mix clock domains, the reset synchronisers stay off the chains, and every clock gate takes ``scan_en`` on its test input.
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup and hold, and hold is also checked at FF. Uncertainty is 25 ps for setup on ``core_clk`` and 75 ps on ``fab_clk``, and 10 ps for hold.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the middle of the north edge. A scripted H-tree on M6 and M7 drives six taps: one at the clock pin of each partition and one for the top's own logic. The specification's tap skew limit is 20 ps at SS, and we design for 10 ps. The lookup and top taps lie near the root, so their branches are padded to the length of the slice branches.
+
+Because the taps are equal, each level absorbs its own depth. Every level builds its tree to the same latency at its port registers, 300 ps at SS within 10 ps. The lookup reaches it with its deeper tree, and each slice with delay cells at its clock root.
+
+The skew and insertion limits are judged on derated arrivals at SS, and 5% OCV widens a nominal figure on both sides. The nominal budgets are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - nominal budget
+     - derated
+     - the specification's limit
+   * - H-tree root to tap
+     - 210 ps
+     -
+     -
+   * - tap to any flop or macro clock pin
+     - 355 ps
+     -
+     -
+   * - insertion delay, root to any clock pin
+     - 565 ps
+     - 595 ps (565 x 1.05)
+     - 595 ps
+   * - spread of port registers across the hierarchy
+     - 45 ps
+     - about 100 ps (45 plus 5% of the two latencies, about 1,100 ps together)
+     - 100 ps
+
+Two levels share only the clock root, so about 500 ps of each port register's latency lies outside the common path, and 5% OCV then costs about 50 ps of hold on every inter-level path. Aligning the levels cannot pay for it, because every pair of levels has paths both ways. We budget two to three hold buffers a bit on the roughly 1,700 inter-level bits (about 4,000 cells, 2 to 3% of cell area), placed beside the receiving registers. These paths have ample setup slack.
+
+Each SRAM is clocked ahead of the registers that drive it, by at least 40 ps at FF (about 70 ps at SS), which covers its 50 ps hold at the binding corner. The address and write-data registers sit beside the macro, so the input setup absorbs the advance.
+
+``fab_clk`` also enters at the north middle and reaches only the AHB side of the hub through a small local tree.
+
+Floorplan
+---------
+
+The strip lies between the ingress pipeline (north) and the traffic manager (south), about 5:1. Its outline is set at RTL freeze from the first synthesis, at 54% utilization in the slice and 52% in the lookup. Until then we plan with an average of 0.125 um2 a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - planned area
+     - planned outline
+   * - ``mre_slice``
+     - 2,500 um2 cells, 1,101 um2 macros, 6,670 um2 core
+     - 76 x 88 um
+   * - ``mre_lookup``
+     - 2,500 um2 cells, 5,618 um2 macros, 15,610 um2 core
+     - 178 x 88 um
+   * - top logic
+     - 1,630 um2 cells in two bands
+     - 497 x 5 um each
+   * - strip
+     -
+     - about 497 x 98 um, 5.1:1
+
+The slice core follows from (2,500 + 1,101) / 0.54 = 6,670 um2, and the lookup core from (2,500 + 5,618) / 0.52 = 15,610 um2. At a common height of 88 um the widths are 76 and 178 um. Four slices, the lookup and four channels of 4 um give 4 x 76 + 178 + 16 = 498 um.
+
+- West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
+- The north band holds the hub (AHB slave, crossing, registers, table sequencer, reset synchronisers), the centre station above the lookup and a station above each pair of slices. The south band holds the four copy-bus retiming buffers, each under its slice and above its copy port.
+- Partition pins lie on the north edge (jobs, credits, read-back, clock, reset, scan) and on the south edge (copy bus). The lookup has all its pins on the north edge. The top's ``desc_``, ``ahb_``, clock, reset and ``scan_`` ports lie at the middle of the north edge, and each ``copy<N>_`` bus on the south edge under its slice.
+- The lookup's eight banks stand in one row along its south edge as four facing pairs (FN and N). Each pair shares an 8 um channel with the pins, address registers and compare logic of its two ways. Hashing and way select lie above the banks. A slice keeps its bitmap banks near the job pins and its rewrite bank near the copy pins, with pin edges facing the logic.
+- Partitions route signals on M2 to M5. The top routes up to M7 and crosses the partitions on M6 and M7 with the H-tree and the job broadcast.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 straps, and their supply pins are on M5. The top carries power on M8 and M9 and reaches the partitions through sparse M6 and M7 straps. We assume micro-bumps on a 40 um grid with VDD and VSS in a checkerboard, so every bump row carries both rails, and we model each bump as its pad area on the M9 straps under it. The static drop limit of 3% is shared as 2.5% for the top and 0.5% for each partition, because the drops of the levels add. IR analysis counts 3 mW for each SRAM macro on top of its Liberty power. That figure is an estimate from abstract models.
+
+Timing budgets
+--------------
+
+- Top ports: descriptor input delay 300 ps (and the same on ``desc_ready``), copy bus 380 ps both ways, because the traffic manager sits farther away, and AHB 1.0 ns, all against the mean clock arrival at the registers. Scan ports in shift mode have 3.0 ns.
+- Inter-partition paths run register, top wire, station register, top wire, register. The longest hop, from the centre station to a west or east station, is about 170 um on M6.
+- Partition port budgets are derived from placed top-level timing and written into each partition's own configuration.
+- Hold on the short paths between neighbours needs the buffers budgeted under Clock distribution. Together with the SRAM inputs and the scan paths they must stay under 10% of cell area.
+- SLVT cells are at most 32% of all cells.
+
+Verification
+------------
+
+The reference model and the testbench are written from this specification and the interface note, the testbench by another engineer than the RTL. One testbench, ``mre_tb``, serves every level, and each partition is tested where it stands in ``mre_top``. The workload run sends descriptors whose groups cover all 64 ports, with every copy bus ready, and prints the steady-state cycles per descriptor (target 16) and the first-copy latency from an idle start (limit 15). Further runs cover random traffic, long and random back-pressure on each copy bus alone, table loading and read-back at idle and at full rate, slice table accesses while that slice is stalled, sparse traffic from idle, parity errors, table updates during traffic with group index reuse, sustained single-member traffic with slice accesses, and each reset alone in mid-traffic (also during an AHB transfer), with an access in the first cycle after it ends. The design review table lists the run that covers each finding.
+
+Our own scripts cover the H-tree tap skew, port-register skew and insertion delay from flat timing, flat timing at SS and FF in both modes, hold-buffer area, SLVT share, utilization and channel widths, the IR sum over the levels, a scan shift simulation through every chain, and a four-state reset simulation.

@@ -1,0 +1,25 @@
+export PLATFORM = asap7
+export DESIGN_NAME = mre_slice
+export DESIGN_NICKNAME = mre_slice
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = rtl/mre_pkg.sv $(filter-out rtl/mre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC ?= constraints/$(DESIGN_NAME).func.sdc
+export SDC_FILE = $(SDC_FUNC)
+export ABC_CLOCK_PERIOD_IN_PS = 840
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# SYNTHESIS
+# Mapping is done against the slow corner, and the stock adder map is left out
+# because its full-adder cells are slower than ABC's own logic at 840 ps.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0

@@ -1,0 +1,177 @@
+set_thread_count 4
+
+set platform_dir $::env(PLATFORM_DIR)
+set design $::env(DESIGN_NAME)
+set build_dir $::env(BUILD_DIR)
+set block ""
+set primary_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# LIBRARIES
+foreach vt $::env(VT_LIST) {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+proc read_physical_views {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $::env(VT_LIST) {
+    set tag [string map {VT ""} $vt]
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Every object query in the SDC must match. OpenSTA only warns on an empty
+# match, so the queries are wrapped while the file is read and the stage stops.
+proc read_constraints {} {
+  set ::unmatched {}
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+  foreach query $queries {
+    rename $query sdc_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [sdc_QUERY {*}$args]
+      if {[llength $found] == 0} {
+        lappend ::unmatched "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  read_sdc $::env(SDC_FILE)
+  foreach query $queries {
+    rename $query {}
+    rename sdc_$query $query
+  }
+  if {[llength $::unmatched] > 0} {
+    foreach miss $::unmatched {
+      puts "ERROR: constraint matches nothing: $miss"
+    }
+    error "[llength $::unmatched] constraint queries in $::env(SDC_FILE) match nothing"
+  }
+}
+
+proc check_constraints {} {
+  with_output_to_variable findings { check_setup -verbose }
+  if {[string trim $findings] ne ""} {
+    puts $findings
+    error "check_setup found unconstrained or unclocked timing (see above)"
+  }
+}
+
+proc insts_of_master {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Macros must sit inside the core, on the manufacturing grid, unrotated or
+# mirrored only (their pins are on M4), fixed, and clear of one another.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+  }
+  foreach a $macros {
+    foreach b $macros {
+      set box_a [$a getBBox]
+      set box_b [$b getBBox]
+      if {[string compare [$a getName] [$b getName]] < 0 &&
+          [$box_a xMax] > [$box_b xMin] && [$box_b xMax] > [$box_a xMin] &&
+          [$box_a yMax] > [$box_b yMin] && [$box_b yMax] > [$box_a yMin]} {
+        lappend faults "[$a getName] overlaps [$b getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    foreach fault $faults {
+      puts "ERROR: illegal macro: $fault"
+    }
+    error "[llength $faults] macro placement faults"
+  }
+  puts "Macros: [llength $macros] placed legally"
+}
+
+# Pins go on M5 tracks, evenly over the given spans of the north or south
+# edge and in the order given, so that buses stay in bit order.
+proc spread_pins {names edge spans} {
+  set total 0.0
+  foreach span $spans {
+    set total [expr {$total + [lindex $span 1] - [lindex $span 0]}]
+  }
+  set pitch [expr {$total / [llength $names]}]
+  set die [[ord::get_db_block] getDieArea]
+  set y [expr {$edge eq "north" ? [$die yMax] / 1000.0 : [$die yMin] / 1000.0}]
+  set index 0
+  foreach span $spans {
+    lassign $span first last
+    set count [expr {int(round(($last - $first) / $pitch))}]
+    if {$span eq [lindex $spans end]} {
+      set count [expr {[llength $names] - $index}]
+    }
+    for {set i 0} {$i < $count && $index < [llength $names]} {incr i} {
+      set x [expr {$first + ($i + 0.5) * ($last - $first) / $count}]
+      set x [format %.3f [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]]
+      place_pin -pin_name [lindex $names $index] -layer M5 -location "$x $y" \
+        -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
+      incr index
+    }
+  }
+  if {$index != [llength $names]} {
+    error "spread_pins placed $index of [llength $names] pins"
+  }
+}
+
+proc load_stage {stage} {
+  read_db $::build_dir/$stage.odb
+  set ::block [ord::get_db_block]
+  read_constraints
+  # The functional SDC holds scan_en at 0. The flow frees it again so that
+  # repair buffers the enable net and sees the scan paths for hold. Its setup
+  # is left to the shift mode's 10 ns period, as in sign-off, where the
+  # functional mode has no path from scan_en at all.
+  if {[llength [get_ports -quiet scan_en]] > 0} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}

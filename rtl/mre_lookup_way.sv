@@ -1,0 +1,78 @@
+// One hash way: bucket hash, bank address register, bank and compare stage.
+module mre_lookup_way
+  import mre_pkg::*;
+#(
+  parameter int WAY = 0
+) (
+  input  logic                   core_clk,
+  input  logic [KEY_WIDTH-1:0]   lookup_key,      // stage 0
+  input  logic                   lookup,          // stage 0 holds a descriptor
+  input  logic                   access,          // stage 0 holds a table access to this way
+  input  logic                   access_write,
+  input  logic [7:0]             access_bucket,
+  input  logic                   clear,
+  input  logic [7:0]             clear_bucket,
+  input  logic [63:0]            write_data,      // stage 1
+  input  logic [KEY_WIDTH-1:0]   compare_key,     // stage 2
+  input  logic                   compare,         // stage 2 holds a descriptor
+  output logic [63:0]            read_data,       // stage 2, valid only after a read
+  output logic                   hit,             // stage 3
+  output logic                   parity_error,    // stage 3
+  output logic [GROUP_WIDTH-1:0] group            // stage 3
+);
+
+  localparam int ROTATE = (7 * WAY) % KEY_WIDTH;
+
+  // BUCKET HASH
+  logic [KEY_WIDTH-1:0] rotated_key;
+  logic [7:0]           bucket;
+
+  always_comb begin
+    for (int i = 0; i < KEY_WIDTH; i++) begin
+      rotated_key[(i + ROTATE) % KEY_WIDTH] = lookup_key[i];
+    end
+  end
+
+  always_comb begin
+    bucket = '0;
+    for (int b = 0; b < KEY_WIDTH / 8; b++) begin
+      bucket = bucket ^ rotated_key[8*b +: 8];
+    end
+  end
+
+  // BANK ADDRESS
+  logic       bank_enable;
+  logic       bank_write;
+  logic [7:0] bank_address;
+
+  always_ff @(posedge core_clk) begin
+    bank_enable <= clear | lookup | access;
+    bank_write <= clear | (access & access_write);
+    if (clear) begin
+      bank_address <= clear_bucket;
+    end else if (access) begin
+      bank_address <= access_bucket;
+    end else begin
+      bank_address <= bucket;
+    end
+  end
+
+  // BANK
+  mre_sram_hash u_bank (
+    .clk        (core_clk),
+    .enable     (bank_enable),
+    .write      (bank_write),
+    .address    (bank_address),
+    .write_data (write_data),
+    .read_data  (read_data)
+  );
+
+  // COMPARE
+  // Hit and parity are qualified here so that a bank left idle, whose output is unknown, reads as neither.
+  always_ff @(posedge core_clk) begin
+    hit <= compare & read_data[ENTRY_VALID_BIT] & (read_data[ENTRY_KEY_LSB +: KEY_WIDTH] == compare_key);
+    parity_error <= compare & (^read_data[ENTRY_PARITY_BIT:0]);
+    group <= read_data[ENTRY_GROUP_LSB +: GROUP_WIDTH];
+  end
+
+endmodule

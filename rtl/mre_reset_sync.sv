@@ -1,0 +1,23 @@
+// Reset synchroniser: asserts at once, releases on the second clock edge.
+module mre_reset_sync (
+  input  logic clk,
+  input  logic reset_n_in,   // asynchronous, active low
+  output logic reset_out     // active high
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      stage1 <= 1'b1;
+      stage2 <= 1'b1;
+    end else begin
+      stage1 <= 1'b0;
+      stage2 <= stage1;
+    end
+  end
+
+  assign reset_out = stage2;
+
+endmodule

@@ -1,0 +1,80 @@
+// Job queue of a replication slice, with one clock gate per entry.
+module mre_slice_queue
+  import mre_pkg::*;
+#(
+  parameter int ENTRIES = JOB_QUEUE_DEPTH - 1
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 push,
+  input  logic [JOB_WIDTH-1:0] push_job,
+  input  logic                 pop,
+  output logic                 empty,
+  output logic                 full,
+  output logic [JOB_WIDTH-1:0] head_job
+);
+
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+  localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(ENTRIES - 1);
+
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [JOB_WIDTH-1:0]   entry_job [ENTRIES];
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == LAST_INDEX) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  assign empty = (count == '0);
+  assign full = (count == COUNT_WIDTH'(ENTRIES));
+
+  // STORAGE
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                 entry_clk;
+    logic [JOB_WIDTH-1:0] job;
+
+    mre_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_index == INDEX_WIDTH'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      job <= push_job;
+    end
+
+    assign entry_job[i] = job;
+  end
+
+  assign head_job = entry_job[read_index];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && full && !pop));
+      assert (!(pop && empty));
+    end
+  end
+
+endmodule

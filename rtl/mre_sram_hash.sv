@@ -1,0 +1,20 @@
+// Hash table bank, one per way (single-port fakeram_256x64).
+module mre_sram_hash (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data     // valid in the cycle after a read only
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.84
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]

@@ -1,0 +1,27 @@
+include = "signoff/mre_slice.limits.toml"
+design = "designs/mre_slice.json"
+
+[files]
+synth = "build/mre_slice/1_synth.v"
+odb = "build/mre_slice/6_final.odb"
+gds = "build/mre_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports and ties the outputs low"
