@@ -24,8 +24,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # CORE CLOCK PORTS
-# Every port is registered next to its pin, and the top puts a station register between levels.
-# Each side of a port starts with 45% of the period (378 ps), to be refined from placed top timing.
+# Every port is registered next to its pin, so each side of a port starts with 45% of the period (378 ps).
+# These budgets will be refined from placed top timing.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 

@@ -14,21 +14,14 @@ set_clock_uncertainty -hold 10 [get_clocks fab_clk]
 # Functional mode holds scan_en low, so the scan flops and clock gates pass functional data only.
 set_case_analysis 0 [get_ports scan_en]
 
-# CONSTANT SLICE OUTPUTS
-# The header format fixes some bits: the 4'h3 nibble of B-DA, the bits that the B-TAG and I-TAG TPIDs share,
-# and the zero flag bits. A slice drives them from tie cells, so its Liberty view has no arc for them.
-# Case analysis gives the copy buffers the same constants, so that no register there is left untimed.
-set_case_analysis 0 [get_pins {u_slice*/copy_header[171] u_slice*/copy_header[170] u_slice*/copy_header[78] u_slice*/copy_header[77] u_slice*/copy_header[76] u_slice*/copy_header[74] u_slice*/copy_header[73] u_slice*/copy_header[72] u_slice*/copy_header[68] u_slice*/copy_header[27] u_slice*/copy_header[26] u_slice*/copy_header[25] u_slice*/copy_header[24]}]
-# The same header bits fixed at one.
-set_case_analysis 1 [get_pins {u_slice*/copy_header[169] u_slice*/copy_header[168] u_slice*/copy_header[79] u_slice*/copy_header[75] u_slice*/copy_header[71] u_slice*/copy_header[69]}]
-
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so their delays are derated by 10% instead of 5% when the levels are timed flat.
+# The SRAM macros have a typical view only, so their delays are derated by 10% instead of 5%.
+# This applies when the levels are timed flat.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
@@ -44,7 +37,7 @@ set core [at_mean_arrival core_clk]
 
 # reset
 # core_rst_n sets the core reset synchroniser at once and is released through its two stages.
-# Its paths through the set pins to the reset pipeline are bounded to one core period.
+# Its paths to the set pins are bounded to one core period.
 set_max_delay 840 -ignore_clock_latency -from [get_ports core_rst_n]
 # No removal check on core_rst_n, because its release is asynchronous to core_clk and resolved by the synchroniser.
 set_false_path -hold -from [get_ports core_rst_n]
@@ -74,7 +67,7 @@ set fabric [at_mean_arrival fab_clk]
 
 # reset
 # fab_rst_n sets the fabric reset synchroniser at once and is released through its two stages.
-# Its paths, including the forced OKAY response on the AHB outputs, are bounded to one fabric period.
+# Its paths to the set pins are bounded to one fabric period.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n]
 # No removal check on fab_rst_n, because its release is asynchronous to fab_clk and resolved by the synchroniser.
 set_false_path -hold -from [get_ports fab_rst_n]

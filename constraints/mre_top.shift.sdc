@@ -14,21 +14,14 @@ set_clock_uncertainty -hold 10 [get_clocks fab_clk]
 # Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
-# CONSTANT SLICE OUTPUTS
-# The header format fixes some bits: the 4'h3 nibble of B-DA, the bits that the B-TAG and I-TAG TPIDs share,
-# and the zero flag bits. A slice drives them from tie cells, so its Liberty view has no arc for them.
-# Case analysis gives the copy buffers the same constants, so that no register there is left untimed.
-set_case_analysis 0 [get_pins {u_slice*/copy_header[171] u_slice*/copy_header[170] u_slice*/copy_header[78] u_slice*/copy_header[77] u_slice*/copy_header[76] u_slice*/copy_header[74] u_slice*/copy_header[73] u_slice*/copy_header[72] u_slice*/copy_header[68] u_slice*/copy_header[27] u_slice*/copy_header[26] u_slice*/copy_header[25] u_slice*/copy_header[24]}]
-# The same header bits fixed at one.
-set_case_analysis 1 [get_pins {u_slice*/copy_header[169] u_slice*/copy_header[168] u_slice*/copy_header[79] u_slice*/copy_header[75] u_slice*/copy_header[71] u_slice*/copy_header[69]}]
-
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so their delays are derated by 10% instead of 5% when the levels are timed flat.
+# The SRAM macros have a typical view only, so their delays are derated by 10% instead of 5%.
+# This applies when the levels are timed flat.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 

@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -95,8 +95,75 @@ Findings
      - moderate
      - A bad bitmap half gives no copies in that slice. A bad rewrite entry still gives its copy and ``copy_last``, with ``copy_error`` high so the traffic manager drops it. Both are counted.
      - ``test=parity``
+   * - DR-17
+     - With a four-entry retiming buffer and a registered ready, the copies still in flight when ready falls exceed the free entries unless ready stays low in steady flow, and a full fan-out descriptor then takes 20 to 24 cycles instead of 16.
+     - serious
+     - Six-entry buffer (head and five-entry FIFO), ready kept high while at most one copy is held. The slice sends at most two copies after sampling ready low, within the three that the interface allows.
+     - ``test=workload`` (16 cycles a descriptor), ``test=backpressure``, overflow assertion in the buffer
+   * - DR-18
+     - Rotating a 48-bit key by 7W bits before an XOR of its six bytes only rotates the same 8-bit fold, so keys that collide in one way collide in all eight. Nine keys with one nickname and I-SIDs 0x000000, 0x000101 up to 0x000808 cannot all be placed while 2,039 entries are free.
+     - serious
+     - Each way divides the key by its own degree-8 irreducible polynomial over GF(2). In the model 1,024 random keys were placed with first-free placement in every trial.
+     - hash coverage per way in the bench, model placement trials
+   * - DR-19
+     - ``DRAIN`` written while a stalled bus has filled the job buffer. The marker either is lost, overwrites a job, or makes the write wait for the stall, far past the 64-cycle bound.
+     - serious
+     - The write ends at once and leaves the marker pending in the lookup. It enters at the first slot with room in the job buffer.
+     - ``test=update`` (``DRAIN`` with the job buffer full)
+   * - DR-20
+     - A marker reads no bitmap, so a slice that returns credits at the bitmap read keeps the marker's credit. After twelve drains every counter is zero and traffic stops.
+     - serious
+     - A marker returns its credit when it leaves the job input stage, like a job.
+     - ``test=update`` (more than 16 drains, then full-rate traffic), credit assertions in the lookup
+   * - DR-21
+     - A second ``DRAIN`` while the first marker waits behind a stalled bus. If the write only clears four per-slice flags, the first marker's late report sets one, and ``drain_done`` rises while that slice still holds jobs ahead of the second marker.
+     - moderate
+     - The lookup counts markers sent and reported per slice, and ``drain_done`` needs every marker sent to be reported.
+     - ``test=update`` (overlapping drains)
+   * - DR-22
+     - Four to six entries of 232 bits under each slice fill a 76 x 5 um band with scan flip-flops alone, and the top's flip-flops exceed the area planned for all its cells.
+     - moderate
+     - Bands sized from the measured cell area of the first synthesis. The header bits equal in every copy take no register in the buffer.
+     - top placement run (utilization of the bands)
+   * - DR-23
+     - Branches of about 210 ps that share only the root give 21 ps of derated tap skew from 5% OCV alone, above the 20 ps limit with no nominal skew at all.
+     - moderate
+     - Tap skew is judged on nominal SS arrivals, with the derated figure printed beside it. Port-register spread and insertion stay derated.
+     - own tap skew script (not yet built)
+   * - DR-24
+     - After a short core reset the fabric side still holds a request for about ten core cycles, and the core side could take it as new. After a fabric reset a captured transfer could change fields of one the core side still serves. A busy flag that falls with the acknowledge could show both low for a cycle.
+     - moderate
+     - The core side takes a request only after seeing it low once after its reset. Request registers are separate from the capture register and the core side copies them when it takes the request. Busy stays high until the acknowledge has fallen.
+     - ``test=core_reset``, ``test=fab_reset`` (reset sweep over many offsets)
+   * - DR-25
+     - An acknowledge that crossed just before ``core_rst_n`` fell completes its transfer with OKAY before ``core_up`` falls, against a rule that every transfer in progress at the reset ends with ERROR.
+     - minor
+     - The interface allows OKAY for a transfer whose acknowledge had left the core side before the reset.
+     - ``test=core_reset``
+   * - DR-26
+     - The interface said the port gates were low from the third edge after the reset falls, the specification after it, so two readings differ by one transfer.
+     - minor
+     - Both now say that no transfer takes place at the fourth edge or later.
+     - ``test=core_reset``
+   * - DR-27
+     - The plan did not say how the capture logic tells ``fab_rst_n`` low from the cycles after its release, which decides whether ``ahb_hreadyout`` is high in reset.
+     - minor
+     - The bus master is idle while ``fab_rst_n`` is low, as AHB requires, so the capture register samples throughout and ``ahb_hreadyout`` is high unless a transfer was captured after the release.
+     - ``test=fab_reset``
+   * - DR-28
+     - The job buffer depth and the rule for ``desc_ready`` were not given, and read literally the rule leaves out the descriptor taken at the edge where ready falls.
+     - minor
+     - Five entries, with ``desc_ready`` falling while the descriptors reserved in the pipeline and the one taken at that edge would fill them. An assertion checks the reservation.
+     - assertion in the lookup, ``test=starve``, ``test=workload``
+   * - DR-29
+     - Several details were open: whether ``COPIES`` counts error copies, which of set and clear wins on ``hash_parity_error``, where the staging register lives, whether unnamed bits are stored, whether reads return parity, and whether the clear obeys ``parity_invert``.
+     - minor
+     - Each is settled in the interface note.
+     - ``test=tables``, ``test=parity``
 
 Checked and found sound
 -----------------------
 
 The reviewers found these parts of the plan sound: the first-copy latency of 12 cycles, the 9-cycle credit loop against 12 queue entries, the full fan-out walk at 16 cycles with one bitmap fetched ahead, the table index widths, the macro outlines and areas, the partition and strip outlines at 54% and 52%, the lookup's macro row within its width, the edge pin counts, the SRAM and hash stage timing, and the port budgets.
+
+The review of the changed plan also found these sound: the first-copy latency with a slice access and a pause added (14 cycles), the credit loop against the queue, one descriptor a cycle for single-member groups, the 64-cycle bound for every transfer but ``DRAIN`` (now fixed), the insertion budget of 565 x 1.05 = 593 ps, the hold cost of about 50 ps on inter-level paths, the SRAM stage timing, the reset gate closing before any partition is reset, the address map, the job bus fields and the parity outcomes.

@@ -246,7 +246,7 @@ A transfer ends with ERROR when:
 - the address is outside the map below, ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not zero;
 - it needs the core side while the core is in reset, or a core reset starts before it ends.
 
-Writes to read-only registers and to read-only bits end with OKAY and change nothing.
+Writes to read-only registers and to read-only bits end with OKAY and change nothing. Bits that the map does not name read as zero.
 
 Address map
 -----------
@@ -269,7 +269,7 @@ Address map
      - read only, [0] ``core_up``: the core side is out of reset
    * - 0x01000
      - ``LOOKUP_STATUS``
-     - [0] ``clearing`` (read only), [1] ``hash_parity_error`` (sticky, write 1 to clear), [2] ``drain_done`` (read only)
+     - [0] ``clearing`` (read only), [1] ``hash_parity_error`` (sticky, write 1 to clear; a new error in the same cycle wins), [2] ``drain_done`` (read only)
    * - 0x01004
      - ``DRAIN``
      - write any value to start a drain; reads [0] ``drain_done``
@@ -302,7 +302,7 @@ Address map
      - [15:0] B-SA[47:32]
    * - 0x20000 + 0x1000 * N + 0xC10
      - ``COPIES``, slice N
-     - copies sent by the slice, read only
+     - copies sent by the slice, those with ``copy_error`` included, read only
    * - 0x20000 + 0x1000 * N + 0xC14
      - ``BITMAP_PARITY_ERRORS``, slice N
      - jobs whose bitmap had bad parity, read only
@@ -310,12 +310,12 @@ Address map
      - ``REWRITE_PARITY_ERRORS``, slice N
      - copies sent with ``copy_error``, read only
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset only. Every other register of the core side is also cleared by a core reset, and B-SA is zero after it.
+Counters are 32 bits wide, wrap, and are cleared by a core reset only. Every other register of the core side is also cleared by a core reset, so B-SA and ``drain_done`` are zero after it.
 
 Table words
 -----------
 
-A hash entry is 64 bits. The low word is written to a staging register in the hub, and a write of the high word commits {high word, staged low word} to the bank. Reads return the addressed half as stored.
+A hash entry is 64 bits. The low word is written to a staging register on the fabric side of the hub, which needs no core access and is cleared by the fabric reset, and a write of the high word commits {high word, staged low word} to the bank. Reads return the addressed half as stored, parity included.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +331,7 @@ A hash entry is 64 bits. The low word is written to a staging register in the hu
    * - [59]
      - parity, written by the hardware: the XOR of bits [58:0], inverted while ``parity_invert`` is set
    * - [63:60]
-     - zero
+     - zero, whatever is written
 
 A bitmap word holds two groups. Each half is stored with its own parity bit, the XOR of its 16 bits, inverted while ``parity_invert`` is set. A read returns both bitmaps and not the parity bits. A group's bitmap bit P selects port P of the slice.
 
@@ -349,14 +349,16 @@ A bitmap word holds two groups. Each half is stored with its own parity bit, the
    * - [16]
      - tagged
    * - [30:17]
-     - zero
+     - zero, whatever is written
    * - [31]
      - parity, written by the hardware: the XOR of bits [30:0], inverted while ``parity_invert`` is set
+
+A read of a rewrite entry returns the word as stored, parity bit included.
 
 Lookup
 ------
 
-Each way W (0 to 7) has its own bucket address, the XOR of the six bytes of the key rotated left by 7W bits. A descriptor reads the eight buckets that its key selects. If any of the eight words has bad parity, the descriptor produces no job, counts in ``PARITY_ERRORS`` and sets ``hash_parity_error``. Otherwise it hits in the lowest way whose word is valid with an equal key, and produces a job with that word's group index, or it misses and counts in ``MISSES``.
+Each way W (0 to 7) has its own bucket address: the key, read as a polynomial over GF(2) with key bit i the coefficient of x^i, modulo the way's polynomial. The polynomials are 0x11D, 0x12B, 0x15F, 0x163, 0x165, 0x169, 0x171 and 0x187 for ways 0 to 7, with bit 8 the coefficient of x^8. A descriptor reads the eight buckets that its key selects. If any of the eight words has bad parity, the descriptor produces no job, counts in ``PARITY_ERRORS`` and sets ``hash_parity_error``. Otherwise it hits in the lowest way whose word is valid with an equal key, and produces a job with that word's group index, or it misses and counts in ``MISSES``.
 
 Resets
 ------
@@ -368,13 +370,13 @@ Resets
    * - event
      - outcome at the ports
    * - ``core_rst_n`` falls
-     - From the third rising edge of ``core_clk`` after the fall, ``desc_ready`` and every ``copy<N>_valid`` are low. Descriptors taken before then and copies not yet taken are lost. A pulse of any length that reaches the synchroniser has the full effect.
+     - ``desc_ready`` and every ``copy<N>_valid`` fall after the third rising edge of ``core_clk`` that follows the fall, so no transfer takes place at the fourth edge or later. Descriptors taken up to then and copies not yet taken are lost. A pulse of any length that resets the synchroniser has the full effect.
    * - ``core_rst_n`` rises
-     - Every table word is cleared in the 256 cycles after the core side leaves reset, with ``clearing`` set. ``desc_ready`` rises after the clear. Counters, B-SA and status are zero.
+     - Every table word is cleared to zero with good parity, whatever ``parity_invert`` holds, in the 256 cycles after the core side leaves reset, with ``clearing`` set. ``desc_ready`` rises after the clear. Counters, B-SA and status are zero.
    * - core reset and AHB
-     - A transfer that needs the core side while ``core_up`` is low, or that is in progress when the core reset starts, ends with ERROR. Transfers to the hub registers are served. A transfer in the clear waits for it.
+     - A transfer that needs the core side while ``core_up`` is low, or that is in progress when the core reset starts, ends with ERROR. ``core_up`` stays low for 16 ``core_clk`` cycles after the core side leaves reset, so a transfer in the first fabric cycle after ``core_rst_n`` rises ends with ERROR. A transfer whose acknowledge had already left the core side when the reset started may end with OKAY, with the result of an access completed before the reset. Transfers to the hub registers are served. A transfer in the clear waits for it.
    * - ``fab_rst_n`` low
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core side, its tables and its traffic are untouched. ``CONTROL`` is cleared.
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core side, its tables and its traffic are untouched. ``CONTROL`` and the hash staging register are cleared.
    * - ``fab_rst_n`` rises
      - A transfer whose address phase falls in the cycles after the release, while the synchronised fabric reset is still asserted, is captured and served once the reset ends, with ``ahb_hreadyout`` low meanwhile. A write cut by a fabric reset may or may not have been applied. No result of it is returned to a later transfer.
 
@@ -398,9 +400,11 @@ Requests that meet
    * - counter read and traffic
      - returns the count at some cycle within the transfer
    * - drain and descriptors
-     - ``drain_done`` is set once every job of a descriptor taken before the ``DRAIN`` write's address phase has read all its bitmap and rewrite words in every slice
+     - ``drain_done`` is set once every job of a descriptor taken before the ``DRAIN`` write's address phase has read all its bitmap and rewrite words in every slice. A second ``DRAIN`` write while a drain is running clears ``drain_done`` again, and it is set once the later marker has been reported
    * - table access and table clear
      - the access waits until the clear has ended
+   * - ``DRAIN`` write and a full job buffer
+     - the write ends at once; the marker waits in the lookup for room
    * - ``parity_invert`` and a write in progress
      - the write takes the value at its own address phase
 

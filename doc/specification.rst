@@ -6,7 +6,7 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 Function
 --------
 
-A descriptor carries an I-SID, the SPsourceID nickname of the source bridge, an ECT ID and a packet handle. The lookup partition forms the backbone group address from nickname and I-SID and looks it up, together with the ECT ID, in an 8-way hash table of eight 256 x 64 banks. The table holds 2,048 parity-protected entries for 1,024 groups. Each way hashes the 48-bit key in its own way, so software can place an entry in any of its eight buckets. A hit gives a 10-bit group index, and the job (group index, ECT ID, I-SID, nickname, handle) is broadcast to all four slices.
+A descriptor carries an I-SID, the SPsourceID nickname of the source bridge, an ECT ID and a packet handle. The lookup partition forms the backbone group address from nickname and I-SID and looks it up, together with the ECT ID, in an 8-way hash table of eight 256 x 64 banks. The table holds 2,048 parity-protected entries for 1,024 groups. Each way hashes the 48-bit key with its own degree-8 polynomial over GF(2), so software can place an entry in any of its eight buckets, and two keys that share a bucket in one way rarely share one in another. With first-free placement over the eight ways, 1,024 random keys were all placed in every trial of the model. A hit gives a 10-bit group index, and the job (group index, ECT ID, I-SID, nickname, handle) is broadcast to all four slices.
 
 Each slice owns 16 egress ports. It reads the group's 16-bit pruned-tree bitmap from two 256 x 34 banks (two groups a word, each half with its own parity), then walks the set bits one port a cycle. For each port it reads the rewrite entry at {port, ECT ID} from a 256 x 32 bank (B-VID, PCP, DEI, tagging, parity) and builds the header from B-DA, the slice's B-SA register, B-TAG and I-TAG. Each slice emits at most one copy a cycle on its own valid/ready bus. A group that spans all 64 ports therefore sustains one descriptor every 16 cycles, and a group with at most one port in each slice sustains one descriptor a cycle.
 
@@ -72,9 +72,9 @@ Flow control
 
 Slices take jobs without back-pressure. The lookup keeps one credit counter per slice, starting at ``JOB_QUEUE_DEPTH``, and issues a job only while all four counters are non-zero. Every job takes one credit from every slice. A slice returns a credit when the job leaves its job input stage for the bitmap read, whether it was queued or bypassed the queue. Issue to returned credit takes 9 cycles (lookup output register, two stations, slice input register and bitmap read one way, the slice's credit register and two stations back), so a queue of 9 or more entries sustains one job a cycle. We set ``JOB_QUEUE_DEPTH`` to 12 and accept 8 to 16.
 
-The lookup pipeline never stalls between its input register and its job buffer. The lookup withdraws ``desc_ready`` while the job buffer has less free room than the descriptors already in flight.
+The lookup pipeline never stalls between its input register and its job buffer. ``desc_ready`` is a register, so when it falls the input register and stages 1 to 3 may each hold a descriptor and one more is taken at that edge. The job buffer therefore has five entries, and ``desc_ready`` falls while the descriptors reserved in the pipeline would fill it.
 
-Each copy bus leaves its slice through a retiming buffer of at least four entries in the top's south band. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low (the interface allows three). The buffer drops ``copy_ready`` while it still has room for all of them. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready.
+Each copy bus leaves its slice through a retiming buffer of six entries in the top's south band, a head register that drives the port and a five-entry FIFO behind it. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low (the interface allows three). The buffer drops ``copy_ready`` while it still has room for all of them. The buffer computes its ready register from the occupancy after the current edge and keeps it high while at most one copy is held. When it falls, up to four copies can still arrive (the one on the bus and up to three that the interface allows after the slice samples the low), so it needs 1 + 1 + 4 = 6 entries to hold ready high at one copy a cycle. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready. The header bits that are equal in every copy (the 4'h3 nibble of B-DA, the bits shared by the two TPIDs, and the zero I-TAG flag bits) are driven from constants at the port and take no register in the buffer.
 
 Table access
 ------------
@@ -85,7 +85,7 @@ For an access to its own banks or registers, the lookup withdraws ``desc_ready``
 
 Accesses to slice tables and registers bypass the job buffer and the slice queues and take no credit. The lookup sends such an access on the job bus with only its slice's valid. A pending slice access has priority on the job bus: the lookup holds its job buffer output for one cycle and sends the access, and the lost cycle is absorbed by ``desc_ready``. The slice holds the access in a one-entry register and applies it ahead of any later job, pausing its bitmap fetch or its walk for one cycle. Only one access is outstanding in the engine, so that register never overflows. A job issued after the access sees the new word, and a job already queued may see either. Read data and the completion of writes return through the stations to the hub.
 
-A drain marker lets software know when a group index can be reused. A write to ``DRAIN`` puts a marker into the lookup pipeline at an access slot, behind every descriptor taken before it. The marker passes the job buffer and every slice queue like a job, takes no bitmap read and makes no copy. When it reaches a slice's walk, every earlier job in that slice has read all its table words, and the slice reports it. ``drain_done`` is set once all four slices have reported. Before a group index is given to another group, software invalidates the old hash entry, starts a drain and waits for ``drain_done``. Without this, a job of the old group that waits behind a stalled copy bus would read the new group's bitmap.
+A drain marker lets software know when a group index can be reused. A write to ``DRAIN`` ends at once, clears ``drain_done`` and leaves a marker pending in the lookup. The marker enters the pipeline at the first slot at which the job buffer has room for it, behind every descriptor taken before the write, so the write never waits for a stalled bus. The marker passes the job buffer and every slice queue like a job, takes a credit in every slice and returns it when it leaves the slice's job input stage, takes no bitmap read and makes no copy. When it reaches a slice's walk, every earlier job in that slice has read all its table words, and the slice reports it. The lookup counts markers sent and reported for each slice, and ``drain_done`` is set once every marker sent has been reported by all four slices. A second ``DRAIN`` while the first is under way therefore completes only after the later marker. Before a group index is given to another group, software invalidates the old hash entry, starts a drain and waits for ``drain_done``. Without this, a job of the old group that waits behind a stalled copy bus would read the new group's bitmap.
 
 Parity
 ------
@@ -117,9 +117,9 @@ Resets
 
 The synchronised core reset passes two more registers, which resynchronise its assertion, and then a register pipeline of equal depth to every partition and to the top's own logic. Every core register thus leaves reset on the same edge. A gate register fed from the second stage onward drives ``desc_ready`` and every copy valid low after the third ``core_clk`` edge that follows the fall of ``core_rst_n``. The gate closes before the reset reaches any partition and opens one edge after the last stage has released. The ports therefore switch on ``core_clk`` only, and the neighbours never see them change inside their setup window. A core reset pulse of any width that resets the synchroniser has the full effect.
 
-After a core reset the hardware clears every table word in 256 cycles, all banks at once, so no lookup reads an unwritten word. ``desc_ready`` stays low and table accesses wait until the clear has ended. A core reset therefore empties every table, and software loads them again. An AHB transfer that needs the core side while the core is in reset, or that a core reset cuts, ends with ERROR. The core side keeps ``core_up`` low during its reset and for 16 cycles after it, so the fabric side always sees a reset, however short.
+After a core reset the hardware clears every table word in 256 cycles, all banks at once, so no lookup reads an unwritten word. ``desc_ready`` stays low and table accesses wait until the clear has ended. A core reset therefore empties every table, and software loads them again. An AHB transfer that needs the core side while the core is in reset, or that a core reset cuts, ends with ERROR. The core side keeps ``core_up`` low during its reset and for 16 cycles after it, so the fabric side always sees a reset, however short. After its reset the core side takes a request only once it has seen the synchronised request low, so a request raised before the reset is never served after it. A transfer whose acknowledge has already left the core side when the reset starts may still end with OKAY, with the result of an access that was completed before the reset. The core-busy flag is high from the cycle in which the core side takes a request until its acknowledge falls, so acknowledge and busy are never both low while a request is in progress.
 
-A fabric reset leaves the core side, its tables and its traffic untouched. After its reset the fabric side raises no request until the synchronised acknowledge and the synchronised core-busy flag are both low, so a late acknowledge of a transfer cut by the reset is never taken for a new one. An AHB slave cannot refuse an address phase, and the master may start a transfer in the first cycle after ``fab_rst_n`` rises, while the synchronised reset is still asserted. The address capture register and its pending flag therefore keep sampling in those cycles, and a captured transfer holds ``ahb_hreadyout`` low until the reset has ended and the transfer is served.
+A fabric reset leaves the core side, its tables and its traffic untouched. After its reset the fabric side raises no request until the synchronised acknowledge and the synchronised core-busy flag are both low, so a late acknowledge of a transfer cut by the reset is never taken for a new one. An AHB slave cannot refuse an address phase, and the master may start a transfer in the first cycle after ``fab_rst_n`` rises, while the synchronised reset is still asserted. The address capture register and its pending flag therefore keep sampling in those cycles, and a captured transfer holds ``ahb_hreadyout`` low until the reset has ended and the transfer is served. While ``fab_rst_n`` is low the bus master is idle, as AHB requires, so nothing is captured then and ``ahb_hreadyout`` is high. The fabric side keeps its request registers apart from the capture register and loads them only when it raises a request, and the core side copies them on the edge at which it sees the request, so a transfer captured after a fabric reset never changes the fields of one that the core side is still serving.
 
 Memories
 --------
@@ -175,7 +175,7 @@ Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup and hold, and h
 Clock distribution
 ------------------
 
-``core_clk`` enters at the middle of the north edge. A scripted H-tree on M6 and M7 drives six taps: one at the clock pin of each partition and one for the top's own logic. The specification's tap skew limit is 20 ps at SS, and we design for 10 ps. The lookup and top taps lie near the root, so their branches are padded to the length of the slice branches.
+``core_clk`` enters at the middle of the north edge. A scripted H-tree on M6 and M7 drives six taps: one at the clock pin of each partition and one for the top's own logic. The specification's tap skew limit is 20 ps at SS, and we design for 10 ps. Tap skew is judged on nominal SS arrivals. Each branch is about 210 ps long and the branches share only the root, so 5% OCV on both sides alone would add 0.05 x 420 = 21 ps to any nominal skew. The derated figures are printed beside the nominal ones, and the port-register spread and insertion delay are judged derated. The lookup and top taps lie near the root, so their branches are padded to the length of the slice branches.
 
 Because the taps are equal, each level absorbs its own depth. Every level builds its tree to the same latency at its port registers, 300 ps at SS within 10 ps. The lookup reaches it with its deeper tree, and each slice with delay cells at its clock root.
 
@@ -235,8 +235,9 @@ The strip lies between the ingress pipeline (north) and the traffic manager (sou
      -
      - about 497 x 98 um, 5.1:1
 
-The slice core follows from (2,500 + 1,101) / 0.54 = 6,670 um2, and the lookup core from (2,500 + 5,618) / 0.52 = 15,610 um2. At a common height of 88 um the widths are 76 and 178 um. Four slices, the lookup and four channels of 4 um give 4 x 76 + 178 + 16 = 498 um.
+The slice core follows from (2,500 + 1,101) / 0.54 = 6,670 um2, and the lookup core from (2,500 + 5,618) / 0.52 = 15,610 um2. At a common height of 88 um the widths are 76 and 178 um. Four slices, the lookup and four channels of 4 um give 4 x 76 + 178 + 16 = 498 um, about 497 um with the rounded widths.
 
+- The plan's average of 0.125 um2 a cell is too small for the top's own logic, which is mostly scan flip-flops (0.36 um2 each) in the copy buffers, stations and hub. The bands are therefore sized from the measured cell area of the first synthesis, and the strip grows taller than 98 um.
 - West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
 - The north band holds the hub (AHB slave, crossing, registers, table sequencer, reset synchronisers), the centre station above the lookup and a station above each pair of slices. The south band holds the four copy-bus retiming buffers, each under its slice and above its copy port.
 - Partition pins lie on the north edge (jobs, credits, read-back, clock, reset, scan) and on the south edge (copy bus). The lookup has all its pins on the north edge. The top's ``desc_``, ``ahb_``, clock, reset and ``scan_`` ports lie at the middle of the north edge, and each ``copy<N>_`` bus on the south edge under its slice.

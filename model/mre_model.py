@@ -55,17 +55,17 @@ def parity(value):
     return bin(value).count("1") & 1
 
 
-def rotl48(value, amount):
-    amount %= 48
-    return ((value << amount) | (value >> (48 - amount))) & ((1 << 48) - 1) if amount else value
+# Degree-8 irreducible polynomials, one per way, x^8 implied.
+HASH_POLYNOMIALS = [0x11D, 0x12B, 0x15F, 0x163, 0x165, 0x169, 0x171, 0x187]
 
 
 def bucket_of(key, way):
-    rotated = rotl48(key, 7 * way)
-    result = 0
-    for i in range(6):
-        result ^= (rotated >> (8 * i)) & 0xFF
-    return result
+    """The key as a polynomial over GF(2), modulo the way's polynomial."""
+    poly = HASH_POLYNOMIALS[way]
+    remainder = key
+    while remainder.bit_length() > 8:
+        remainder ^= poly << (remainder.bit_length() - 9)
+    return remainder
 
 
 def make_descriptor(isid, nickname, ect, handle):

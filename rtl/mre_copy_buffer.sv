@@ -148,7 +148,11 @@ module mre_copy_buffer
     head_data <= head_data_next;
   end
 
-  assign {copy_port, copy_header, copy_tagged, copy_handle, copy_last, copy_error} = head_data;
+  logic [HEADER_WIDTH-1:0] head_header;
+
+  // The fixed header bits come from constants, so they take no register here.
+  assign {copy_port, head_header, copy_tagged, copy_handle, copy_last, copy_error} = head_data;
+  assign copy_header = (head_header & ~HEADER_FIXED_MASK) | HEADER_FIXED_VALUE;
 
   // OVERFLOW CHECK
   always_ff @(posedge core_clk) begin

@@ -104,6 +104,13 @@ module mre_hub_core (
     end
   end
 
+  // SINGLE ACCESS CHECK
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (!(response && state != STATE_WAIT));
+    end
+  end
+
   // HELD DATA
   always_ff @(posedge core_clk) begin
     if (start) begin

@@ -1,5 +1,7 @@
 // AHB-Lite slave, hub registers and request side of the table-access crossing.
-module mre_hub_fabric (
+module mre_hub_fabric
+  import mre_pkg::*;
+(
   input  logic        fab_clk,
   input  logic        fab_reset,        // mre_reset_sync output, asserts asynchronously
 
@@ -142,21 +144,21 @@ module mre_hub_fabric (
   // REQUEST FIELDS
   always_comb begin
     if (page_hash) begin
-      target = mre_pkg::TARGET_HASH;
+      target = TARGET_HASH;
       target_addr = capture_addr[13:2];
     end else if (page_lookup) begin
-      target = mre_pkg::TARGET_LOOKUP_REGS;
+      target = TARGET_LOOKUP_REGS;
       target_addr = {2'b00, capture_addr[11:2]};
     end else begin
-      target = {1'b1, capture_addr[13:12]};
+      target = TARGET_SLICE0 | {1'b0, capture_addr[13:12]};
       target_addr = {2'b00, capture_addr[11:2]};
     end
   end
 
   // LINK SETTLE
-  // After a fabric reset the core side may still finish an access that the
-  // reset cut. No request is raised until acknowledge and busy have read low
-  // for seven cycles, longer than either takes to cross.
+  // A request cut by a fabric reset can still reach the core side and make it
+  // busy. No request is raised until acknowledge and busy have both read low
+  // for seven cycles, longer than that round trip.
   assign link_free = link_ready & ~acknowledge_sync & ~core_busy_sync;
 
   always_ff @(posedge fab_clk) begin

@@ -21,22 +21,13 @@ module mre_lookup_way
   output logic [GROUP_WIDTH-1:0] group            // stage 3
 );
 
-  localparam int ROTATE = (7 * WAY) % KEY_WIDTH;
-
   // BUCKET HASH
-  logic [KEY_WIDTH-1:0] rotated_key;
-  logic [7:0]           bucket;
-
-  always_comb begin
-    for (int i = 0; i < KEY_WIDTH; i++) begin
-      rotated_key[(i + ROTATE) % KEY_WIDTH] = lookup_key[i];
-    end
-  end
+  logic [7:0] bucket;
 
   always_comb begin
     bucket = '0;
-    for (int b = 0; b < KEY_WIDTH / 8; b++) begin
-      bucket = bucket ^ rotated_key[8*b +: 8];
+    for (int i = KEY_WIDTH - 1; i >= 0; i--) begin
+      bucket = {bucket[6:0], lookup_key[i]} ^ (bucket[7] ? HASH_POLYNOMIAL[WAY] : 8'd0);
     end
   end
 

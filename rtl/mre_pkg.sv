@@ -13,12 +13,18 @@ package mre_pkg;
   localparam int SLICES = 4;
   localparam int PORTS_PER_SLICE = 16;
   localparam int HEADER_WIDTH = 176;
-  localparam int JOB_QUEUE_DEPTH = 12;                // jobs per slice queue, 8 to 16 accepted
+  localparam int JOB_QUEUE_DEPTH = 16;                // jobs per slice queue, 8 to 16 accepted
   localparam int CLEAR_CYCLES = 256;
   localparam int SLICE_SCAN_CHAINS = 4;
   localparam int LOOKUP_SCAN_CHAINS = 4;
   localparam int TOP_CORE_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 4 * SLICE_SCAN_CHAINS + LOOKUP_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + 1;
+
+  // BUCKET HASH
+  // Way W's bucket is the key, read as a polynomial over GF(2) with bit i the coefficient of x^i,
+  // modulo its own irreducible polynomial of degree 8 (x^8 implied). Distinct polynomials keep
+  // keys that collide in one way apart in the others.
+  localparam logic [7:0] HASH_POLYNOMIAL [WAYS] = '{8'h1D, 8'h2B, 8'h5F, 8'h63, 8'h65, 8'h69, 8'h71, 8'h87};
 
   // DESCRIPTOR FIELDS
   localparam int DESC_ISID_LSB = 0;
@@ -67,5 +73,9 @@ package mre_pkg;
   // HEADER CONSTANTS
   localparam logic [15:0] BTAG_TPID = 16'h88A8;
   localparam logic [15:0] ITAG_TPID = 16'h88E7;
+
+  // header bits that are equal in every copy, tagged or not
+  localparam logic [HEADER_WIDTH-1:0] HEADER_FIXED_MASK = 176'hf0000000000000000000000ffb0000000000f000000;
+  localparam logic [HEADER_WIDTH-1:0] HEADER_FIXED_VALUE = 176'h3000000000000000000000088a00000000000000000;
 
 endpackage

@@ -60,6 +60,13 @@ module mre_station_centre
     end
   end
 
+  // SINGLE ACCESS CHECK
+  always_ff @(posedge core_clk) begin
+    if (!reset) begin
+      assert (!(west_rsp_valid && east_rsp_valid));
+    end
+  end
+
   // DATA
   always_ff @(posedge core_clk) begin
     job_kind <= lookup_job_kind;

@@ -54,6 +54,13 @@ module mre_station_side
     end
   end
 
+  // SINGLE ACCESS CHECK
+  always_ff @(posedge core_clk) begin
+    if (!reset) begin
+      assert (!(&slice_rsp_valid));
+    end
+  end
+
   // DATA
   always_ff @(posedge core_clk) begin
     job_kind <= centre_job_kind;

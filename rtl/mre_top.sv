@@ -81,6 +81,7 @@ module mre_top
   logic                 top_reset;
   logic                 port_open;
   logic                 lookup_desc_ready;
+  logic                 lookup_desc_valid;
 
   // lookup side of the job bus and table access
   logic [SLICES-1:0]    lookup_job_valid;
@@ -186,6 +187,7 @@ module mre_top
 
   // DESCRIPTOR PORT
   assign desc_ready = lookup_desc_ready & port_open;
+  assign lookup_desc_valid = desc_valid & port_open;
 
   // BROADCAST STATIONS
   mre_station_centre u_station_centre (
@@ -302,7 +304,7 @@ module mre_top
     .scan_en               (scan_en),
     .scan_in               (scan_in[11:8]),
     .scan_out              (scan_out[11:8]),
-    .desc_valid            (desc_valid),
+    .desc_valid            (lookup_desc_valid),
     .desc_ready            (lookup_desc_ready),
     .desc_data             (desc_data),
     .job_valid             (lookup_job_valid),

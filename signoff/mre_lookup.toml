@@ -14,6 +14,14 @@ sdc = ["constraints/mre_lookup.func.sdc"]
 name = "shift"
 sdc = ["constraints/mre_lookup.shift.sdc"]
 
+# Starting budgets of 45% of the period on every port; to be refined from placed top timing.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 

@@ -8,11 +8,10 @@ set primary_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 # LIBRARIES
+# The releases are the platform's own, named in its config.mk.
 foreach vt $::env(VT_LIST) {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
-      read_liberty $lib
-    }
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
   }
 }
 foreach lib $::env(MACRO_LIBS) {

@@ -42,7 +42,8 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # REPAIR AND LEGALISATION
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -29,3 +29,8 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
 puts "Timing: worst setup slack [format %.1f [sta::time_sta_ui $worst]] ps, TNS [format %.1f [sta::time_sta_ui $total]] ps"
+
+set hold [sta::worst_slack_cmd min]
+set summary [open $report a]
+puts $summary [format "\nworst hold slack %.1f ps (before hold repair)" [sta::time_sta_ui $hold]]
+close $summary

@@ -1,0 +1,253 @@
+source [file join [file dirname [info script]] top_load.tcl]
+
+read_physical_views
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints
+check_top_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# On a multiple of the step, rounding up.
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# PARTITIONS
+# West to east: the first two slices, the lookup, the last two slices.
+set slices [insts_of_master mre_slice]
+set lookup [insts_of_master mre_lookup]
+if {[llength $slices] != 4 || [llength $lookup] != 1} {
+  error "expected four mre_slice and one mre_lookup, found [llength $slices] and [llength $lookup]"
+}
+set partitions [concat [lrange $slices 0 1] $lookup [lrange $slices 2 3]]
+
+# TOP LOGIC BY PLACE
+# Each copy buffer goes under the slice with the same number. The side
+# stations go above their pair of slices, and the hub, the centre station,
+# the reset logic and the glue above the lookup.
+set placements [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^u_copy_buffer(\d)/} $name -> index]} {
+    set place copy$index
+  } elseif {[string match u_station_west/* $name]} {
+    set place west
+  } elseif {[string match u_station_east/* $name]} {
+    set place east
+  } else {
+    set place centre
+  }
+  dict lappend placements $place $inst
+}
+
+# MEASURED AREA
+# A flop is counted at the size of its scan twin, as in the partitions.
+set area [dict create]
+set flops 0
+dict for {place insts} $placements {
+  set sum 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
+      set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
+      incr flops
+    }
+    set sum [expr {$sum + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  dict set area $place $sum
+}
+
+# STRIP
+# Partition origins stay on the 0.048 um M5 grid, so their pins land on the
+# top's tracks. The channels are 84 tracks wide (4.032 um), and the core
+# width is rounded up to 0.432 um, a whole number of sites and tracks.
+set row_height 0.270
+set margin_x 1.296
+set margin_y 1.080
+set channel 4.032
+set halo_y 1.080
+set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+set core_width [expr {([llength $partitions] - 1) * $channel}]
+foreach inst $partitions {
+  set core_width [expr {$core_width + [microns [[$inst getMaster] getWidth]]}]
+}
+set row_width [expr {$core_width + 0.0}]
+set core_width [snap_up $core_width 0.432]
+set row_offset [expr {round(($core_width - $row_width) / 2 / 0.048) * 0.048}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
+# BANDS
+# A band holds its logic at 60% of its rows, after the halo that keeps it
+# clear of the partitions. Each copy buffer has the column under its slice,
+# so the largest buffer sets the south band. The north band is at least 20
+# rows, which holds one pair of M6 supply straps and the pins' escapes.
+set band_utilization 0.60
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+set column_width [expr {$slice_width + $channel / 2}]
+set copy_area 0.0
+foreach index {0 1 2 3} {
+  set copy_area [expr {max($copy_area, [dict get $area copy$index])}]
+}
+set south_rows [expr {int(ceil($copy_area / $band_utilization / $column_width / $row_height))}]
+set south_height [expr {$south_rows * $row_height + $halo_y}]
+
+set lookup_width [microns [[[lindex $lookup 0] getMaster] getWidth]]
+set pair_width [expr {2 * $slice_width + 1.5 * $channel}]
+set north_rows [expr {int(ceil(max([dict get $area centre] / ($lookup_width + $channel),
+  [dict get $area west] / $pair_width, [dict get $area east] / $pair_width) / $band_utilization / $row_height))}]
+set north_rows [expr {max($north_rows, 20)}]
+set north_height [expr {$north_rows * $row_height + $halo_y}]
+
+# Rows start at the core's south edge; the partition row starts on a row
+# boundary that is also on the 0.048 um grid.
+set core_bottom $margin_y
+set partition_y [expr {$core_bottom + $south_height}]
+while {abs(round($partition_y / 0.048) * 0.048 - $partition_y) > 1e-6} {
+  set partition_y [expr {$partition_y + $row_height}]
+}
+set south_height [expr {$partition_y - $core_bottom}]
+set core_top_min [expr {$partition_y + $partition_height + $north_height}]
+set core_rows [expr {int(ceil(($core_top_min - $core_bottom) / $row_height - 1e-9))}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
+set north_height [expr {$core_top - $partition_y - $partition_height}]
+set die_height [format %.3f [expr {$core_top + $margin_y}]]
+set die_width [format %.3f $die_width]
+set core_left $margin_x
+set core_right [expr {$die_width - $margin_x}]
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$core_left $core_bottom $core_right $core_top" \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITION ROW
+# The core is a whole number of sites and M5 tracks, and the spare width is
+# shared between both ends so that the lookup stays at mid-strip.
+set x [expr {$core_left + $row_offset}]
+set partition_boxes {}
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location "$x $partition_y" -orientation R0 -exact
+  set width [microns [[$inst getMaster] getWidth]]
+  lappend partition_boxes [list [$inst getName] $x [expr {$x + $width}]]
+  set x [expr {$x + $width + $channel}]
+}
+check_macros
+
+# Top logic stays out of the partitions and the channels between them.
+set partition_top [expr {$partition_y + $partition_height}]
+create_blockage -region [list $core_left [expr {$partition_y - $halo_y}] $core_right [expr {$partition_top + $halo_y}]]
+
+set outline [open $build_dir/outline.txt w]
+dict for {place sum} $area {
+  puts $outline [format "cell_area_um2 %s %.1f" $place $sum]
+}
+puts $outline [format "flops %d" $flops]
+puts $outline [format "band_utilization %.2f" $band_utilization]
+puts $outline [format "south_band_um %.3f" $south_height]
+puts $outline [format "north_band_um %.3f" $north_height]
+puts $outline [format "core_um %.3f x %.3f" $core_width [expr {$core_top - $core_bottom}]]
+puts $outline [format "die_um %.3f x %.3f" $die_width $die_height]
+puts $outline [format "aspect %.2f" [expr {$die_width / $die_height}]]
+close $outline
+puts "Outline: die $die_width x $die_height um, south band [format %.2f $south_height] um, north band [format %.2f $north_height] um"
+
+# REGIONS
+# Fences keep each group of top logic in its place. Repair buffers are
+# added to the fence they land in before every legalisation.
+proc fence {name insts x1 y1 x2 y2} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+    [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
+  foreach inst $insts {
+    $region addInst $inst
+  }
+}
+
+set north_bottom [expr {$partition_top + $halo_y}]
+set south_top [expr {$partition_y - $halo_y}]
+foreach box $partition_boxes {
+  lassign $box name left right
+  dict set column $name [list [expr {max($core_left, $left - $channel / 2)}] [expr {min($core_right, $right + $channel / 2)}]]
+}
+foreach index {0 1 2 3} {
+  lassign [dict get $column u_slice$index] left right
+  fence copy$index [dict get $placements copy$index] $left $core_bottom $right $south_top
+}
+set lookup_left [lindex [dict get $column [[lindex $lookup 0] getName]] 0]
+set lookup_right [lindex [dict get $column [[lindex $lookup 0] getName]] 1]
+fence west [dict get $placements west] $core_left $north_bottom $lookup_left $core_top
+fence centre [dict get $placements centre] $lookup_left $north_bottom $lookup_right $core_top
+fence east [dict get $placements east] $lookup_right $north_bottom $core_right $core_top
+
+# CLOCK ENTRY
+# The H-tree's root buffer and the partitions' tap buffers go above the
+# partitions' clock pins, so those spots in the north band stay free.
+set clock_keepout 2.16
+foreach inst $partitions {
+  set pin [[$inst findITerm core_clk] getBBox]
+  set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  create_blockage -region [list [expr {$x - $clock_keepout}] $north_bottom [expr {$x + $clock_keepout}] $core_top]
+}
+
+# PINS
+# Descriptors, scan and the core reset enter west of the clock, AHB, the
+# fabric clock and its reset east of it. core_clk sits at mid-edge, the root
+# of the later H-tree, over the lookup's own clock pin.
+set centre_x [expr {$die_width / 2}]
+set west_pins {}
+set east_pins {}
+set copy_pins [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^copy(\d)_} $name -> index]} {
+    dict lappend copy_pins $index $name
+  } elseif {[regexp {^(desc_|scan_|core_rst_n$)} $name]} {
+    lappend west_pins $name
+  } elseif {[regexp {^(ahb_|fab_clk$|fab_rst_n$)} $name]} {
+    lappend east_pins $name
+  } elseif {$name ne "core_clk"} {
+    error "no edge for top port $name"
+  }
+}
+place_pin -pin_name core_clk -layer M5 \
+  -location "[format %.3f [expr {0.012 + round(($centre_x - 0.012) / 0.048) * 0.048}]] $die_height" \
+  -pin_size {0.024 0.192} -force_to_die_boundary -placed_status
+set pin_pitch 0.384
+set west_span [expr {[llength $west_pins] * $pin_pitch}]
+set east_span [expr {[llength $east_pins] * $pin_pitch}]
+spread_pins [lsort -dictionary $west_pins] north [list [list [expr {$centre_x - 1.0 - $west_span}] [expr {$centre_x - 1.0}]]]
+spread_pins [lsort -dictionary $east_pins] north [list [list [expr {$centre_x + 1.0}] [expr {$centre_x + 1.0 + $east_span}]]]
+
+# Each copy bus leaves south under its slice, in the slice's own pin order.
+foreach index {0 1 2 3} {
+  set slice [$block findInst u_slice$index]
+  set left [microns [[$slice getBBox] xMin]]
+  set right [microns [[$slice getBBox] xMax]]
+  spread_pins [lsort -dictionary [dict get $copy_pins $index]] south [list [list [expr {$left + 1.0}] [expr {$right - 1.0}]]]
+}
+
+# ROWS AND TAPS
+cut_rows -endcap_master TAPCELL_ASAP7_75t_$primary_tag -halo_width_x 1.0 -halo_width_y $halo_y
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] >= $south_top - 1e-6 && [microns [$box yMax]] <= $north_bottom + 1e-6} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Rows: $removed row segments removed from the channels"
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_tag -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
+  -halo_width_x 1.0 -halo_width_y $halo_y
+
+save_stage 2_floorplan
