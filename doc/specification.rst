@@ -70,7 +70,7 @@ The port iterator finds the lowest set bit of the current bitmap and clears it i
 Flow control
 ------------
 
-Slices take jobs without back-pressure. The lookup keeps one credit counter per slice, starting at ``JOB_QUEUE_DEPTH``, and issues a job only while all four counters are non-zero. Every job takes one credit from every slice. A slice returns a credit when the job leaves its job input stage for the bitmap read, whether it was queued or bypassed the queue. Issue to returned credit takes 9 cycles (lookup output register, two stations, slice input register and bitmap read one way, the slice's credit register and two stations back), so a queue of 9 or more entries sustains one job a cycle. We set ``JOB_QUEUE_DEPTH`` to 12 and accept 8 to 16.
+Slices take jobs without back-pressure. The lookup keeps one credit counter per slice, starting at ``JOB_QUEUE_DEPTH``, and issues a job only while all four counters are non-zero. Every job takes one credit from every slice. A slice returns a credit when the job leaves its job input stage for the bitmap read, whether it was queued or bypassed the queue. Issue to returned credit takes 9 cycles (lookup output register, two stations, slice input register and bitmap read one way, the slice's credit register and two stations back), so a queue of 9 or more entries sustains one job a cycle. The plan set ``JOB_QUEUE_DEPTH`` to 12 within an accepted 8 to 16. The first synthesis gave 7,240 cells a slice at 12, far below the 20,000 planned, so we set it to 16, the setting nearest the planned size.
 
 The lookup pipeline never stalls between its input register and its job buffer. ``desc_ready`` is a register, so when it falls the input register and stages 1 to 3 may each hold a descriptor and one more is taken at that edge. The job buffer therefore has five entries, and ``desc_ready`` falls while the descriptors reserved in the pipeline would fill it.
 

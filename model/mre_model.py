@@ -115,6 +115,10 @@ class Model:
         for name in self.counter_names():
             self.counters[name] = [0, 0]
 
+    def fab_reset(self):
+        self.parity_invert = 0
+        self.staging = 0
+
     @staticmethod
     def counter_names():
         names = ["descriptors", "hits", "misses", "parity_errors"]
@@ -211,7 +215,7 @@ class Model:
             if not high:
                 self.staging = data
             else:
-                entry = ((data << 32) | self.staging) & ~(1 << 59)
+                entry = ((data << 32) | self.staging) & ((1 << 59) - 1)
                 entry |= (parity(entry & ((1 << 59) - 1)) ^ self.parity_invert) << 59
                 self.hash[way][bucket] = entry
         elif kind == "bitmap":
@@ -221,7 +225,7 @@ class Model:
                 self.bitmap[n][2 * word + half] = bits | ((parity(bits) ^ self.parity_invert) << 16)
         elif kind == "rewrite":
             _, n, entry = target
-            low = data & 0x7FFFFFFF
+            low = data & 0x1FFFF
             self.rewrite[n][entry] = low | ((parity(low) ^ self.parity_invert) << 31)
         elif kind == "slicereg":
             _, n, offset = target
@@ -289,6 +293,7 @@ OP_RATE = 14
 OP_LATENCY = 15
 OP_FAB_CYCLES = 16
 OP_CLEAR_WAIT = 17
+OP_BLOCK_WAIT = 18
 
 F_ERROR = 1 << 0          # transfer must end with ERROR
 F_MARK = 1 << 1           # the table update that the either-outcome descriptors refer to
@@ -298,6 +303,7 @@ F_EITHER = 1 << 4         # ERROR, or OKAY with the expected data
 F_CUT = 1 << 5            # cut by a fabric reset, no result
 F_SIZE = 1 << 6           # hsize in bits [10:8]
 F_HOLD_LOW = 1 << 11      # core reset stays low until OP_CORE_RELEASE
+F_BUS_COUNT = 1 << 12     # also equal to the bench's own count of copies on the slice's bus
 
 READY_ON = 0
 READY_STALL = 1
@@ -337,9 +343,11 @@ class Case:
         if apply and not error:
             self.model.write(addr, data)
 
-    def read(self, addr, error=False, unbound=False, either=False, mask=None, size=2, wait=True):
+    def read(self, addr, error=False, unbound=False, either=False, mask=None, size=2, wait=True, cut=False,
+             bus_count=False):
         flags = (F_ERROR if error else 0) | (F_UNBOUND if unbound else 0) | (F_EITHER if either else 0)
-        flags |= 0 if wait else F_PIPELINED
+        flags |= 0 if wait and not cut else F_PIPELINED
+        flags |= (F_CUT if cut else 0) | (F_BUS_COUNT if bus_count else 0)
         if size != 2:
             flags |= F_SIZE | (size << 8)
         if error:
@@ -364,10 +372,10 @@ class Case:
     def snapshot(self):
         return {name: value[0] for name, value in self.model.counters.items()}
 
-    def read_live(self, addr, since):
+    def read_live(self, addr, since, cut=False):
         """Counter read during traffic: any count between the snapshot and the end of the traffic."""
         name = [n for n in Model.counter_names() if Model.counter_address(n) == addr][0]
-        self.op(OP_READ_RANGE, F_PIPELINED, a=addr, b=since[name] & MASK32, c=self.model.counters[name][1] & MASK32)
+        self.op(OP_READ_RANGE, F_PIPELINED | (F_CUT if cut else 0), a=addr, b=since[name] & MASK32, c=self.model.counters[name][1] & MASK32)
 
     def sync(self):
         self.op(OP_AHB_SYNC)
@@ -583,6 +591,104 @@ def finish(case):
     case.end()
 
 
+def address_lines(bits):
+    """Word 0, every single-bit address, their complements and all ones."""
+    top = (1 << bits) - 1
+    single = [1 << i for i in range(bits)]
+    return [0] + single + [top ^ s for s in single] + [top]
+
+
+def distinct_values(case, count, width, stored):
+    """Random words that differ in the bits that the table keeps."""
+    values = []
+    seen = set()
+    while len(values) < count:
+        value = case.rng.getrandbits(width)
+        if value & stored not in seen:
+            seen.add(value & stored)
+            values.append(value)
+    return values
+
+
+def check_address_lines(case, tables):
+    """Distinct words at every address line of every bank, written first and then read back."""
+    lines = address_lines(8)
+    for way in range(WAYS):
+        for bucket, entry in zip(lines, distinct_values(case, len(lines), 60, (1 << 59) - 1)):
+            case.write_hash(way, bucket, entry)
+            tables.used.add((way, bucket))
+        for bucket in lines:
+            case.read(hash_addr(way, bucket, 0), wait=False)
+            case.read(hash_addr(way, bucket, 1), wait=False)
+    for n in range(SLICES):
+        banks = [[slice_base(n) + 4 * (256 * bank + line) for line in lines] for bank in range(2)]
+        for addrs in banks:
+            for addr, value in zip(addrs, distinct_values(case, len(addrs), 32, MASK32)):
+                case.write(addr, value)
+            for addr in addrs:
+                case.read(addr, wait=False)
+        addrs = [slice_base(n) + REWRITE_OFFSET + 4 * line for line in lines]
+        for addr, value in zip(addrs, distinct_values(case, len(addrs), 32, 0x1FFFF)):
+            case.write(addr, value)
+        for addr in addrs:
+            case.read(addr, wait=False)
+    case.sync()
+
+
+def check_hash_ways(case, tables, first_index):
+    """Walking-one and walking-zero keys placed in one way at a time, each with its own group."""
+    assert first_index % 2 == 0
+    ones = (1 << 48) - 1
+    keys = [1 << i for i in range(48)] + [ones ^ (1 << i) for i in range(48)]
+    groups = []
+    patterns = set()
+    for j, key in enumerate(keys):
+        bitmaps = single_member(case)
+        while tuple(bitmaps) in patterns:
+            bitmaps = single_member(case)
+        patterns.add(tuple(bitmaps))
+        tables.keys.add(key)
+        groups.append(Group(first_index + j, key & 0xFFFFFF, (key >> 24) & 0xFFFFF, key >> 44, bitmaps))
+    for n in range(SLICES):
+        for even, odd in zip(groups[0::2], groups[1::2]):
+            case.write(bitmap_addr(n, even.index), (odd.bitmaps[n] << 16) | even.bitmaps[n])
+    case.sync()
+
+    # the high word commits the staged low word, so a low word equal to the staged one is not written again
+    staged = None
+    for way in range(WAYS):
+        pending = groups
+        written = set()
+        while pending:
+            batch = []
+            later = []
+            buckets = set()
+            for group in pending:
+                bucket = bucket_of(group.key, way)
+                if bucket in buckets:
+                    later.append(group)
+                else:
+                    buckets.add(bucket)
+                    batch.append(group)
+            batch.sort(key=lambda g: g.key & MASK32)
+            for group in batch:
+                bucket = bucket_of(group.key, way)
+                entry = group.entry()
+                if staged != entry & MASK32:
+                    staged = entry & MASK32
+                    case.write(hash_addr(way, bucket, 0), staged)
+                case.write(hash_addr(way, bucket, 1), entry >> 32)
+                written.add(bucket)
+            case.sync()
+            case.send([tables.descriptor(g) for g in batch])
+            case.idle_wait()
+            pending = later
+        for bucket in sorted(written):
+            case.write(hash_addr(way, bucket, 1), 0)
+    case.sync()
+    return groups
+
+
 # RUNS
 def case_workload():
     case = Case("workload", 11)
@@ -652,8 +758,9 @@ def case_backpressure():
         case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(40)], gap=GAP_RANDOM)
         case.op(OP_DESC_WAIT)
         case.ready(1 << n, READY_STALL)
-        case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(30)])
+        case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(45)])
         case.cycles(150)
+        case.op(OP_BLOCK_WAIT, a=40)
         case.ready(1 << n, READY_ON)
         case.idle_wait()
     finish(case)
@@ -669,6 +776,9 @@ def case_tables():
     # idle right after the clear
     case.write(bitmap_addr(0, 2), 0x80010002, wait=True)
     case.read(bitmap_addr(0, 2))
+
+    # address lines of every hash way, bitmap bank and rewrite table
+    check_address_lines(case, tables)
 
     # every kind at idle
     case.read(ADDR_ID)
@@ -767,6 +877,7 @@ def case_slice_stall():
     since = case.snapshot()
     case.send([tables.descriptor(group) for _ in range(40)])
     case.cycles(300)
+    case.op(OP_BLOCK_WAIT, a=40)
     case.read(ADDR_LOOKUP_STATUS)
     case.read_live(ADDR_DESCRIPTORS, since)
     case.read_live(slice_base(2) + COPIES_OFFSET, since)
@@ -784,6 +895,22 @@ def case_slice_stall():
     case.read(ADDR_LOOKUP_STATUS)
     case.cycles(100)
     case.ready(1 << 2, READY_ON)
+    case.idle_wait()
+
+    # drain while no descriptor is taken: the write ends within the bound and the marker waits
+    case.ready(1 << 2, READY_STALL)
+    case.send([tables.descriptor(group) for _ in range(60)])
+    case.op(OP_BLOCK_WAIT, a=40)
+    case.write(ADDR_DRAIN, 0, wait=True)
+    for _ in range(3):
+        case.cycles(150)
+        case.op(OP_READ, a=ADDR_LOOKUP_STATUS, b=0, c=0x4)
+        case.op(OP_READ, a=ADDR_DRAIN, b=0, c=0x1)
+    case.op(OP_BLOCK_WAIT, a=40)
+    case.ready(1 << 2, READY_ON)
+    case.poll(ADDR_LOOKUP_STATUS, 0x4, 0x4)
+    case.model.drain_done = 1
+    case.read(ADDR_DRAIN)
     finish(case)
     return case
 
@@ -797,7 +924,7 @@ def case_sparse():
     groups = [tables.group(500 + i, single_member(case), ect=(0, 15)[i & 1]) for i in range(4)]
     wide = tables.group(510, random_bitmaps(case, 0.4), ect=0)
     case.sync()
-    case.send([tables.descriptor(groups[i % 4]) for i in range(30)], gap=40)
+    case.send([tables.descriptor(groups[i % 4]) for i in range(40)], gap=40)
     case.op(OP_DESC_WAIT)
     case.send([tables.descriptor(wide)], gap=0)
     case.op(OP_DESC_WAIT)
@@ -805,6 +932,17 @@ def case_sparse():
     case.send([tables.descriptor(groups[i % 4]) for i in range(150)], gap=0)
     case.idle_wait()
     case.send([tables.descriptor(groups[i % 4]) for i in range(20)], gap=25)
+    case.idle_wait()
+
+    # more drains than credits, each waited for, then full rate again
+    for _ in range(20):
+        case.write(ADDR_DRAIN, 0, wait=True)
+        case.poll(ADDR_LOOKUP_STATUS, 0x4, 0x4)
+        case.model.drain_done = 1
+    case.read(ADDR_DRAIN)
+    descs = [tables.descriptor(groups[case.rng.randrange(4)]) for _ in range(120)]
+    first = case.add_descriptors(descs)
+    case.op(OP_RATE, n=2, a=first, b=len(descs))
     finish(case)
     return case
 
@@ -826,8 +964,8 @@ def case_fab_reset():
     case.send([tables.descriptor(group) for _ in range(60)])
     case.cycles(120)
     case.op(OP_READ, F_PIPELINED | F_CUT, a=bitmap_addr(1, 900))
-    case.model.parity_invert = 0
     case.op(OP_FAB_RESET, n=2, a=6, c=2)
+    case.model.fab_reset()
     case.write(bitmap_addr(1, 902), 0x0F0F1E1E)
     case.read(bitmap_addr(1, 902))
     case.read(bitmap_addr(1, 900))
@@ -839,9 +977,54 @@ def case_fab_reset():
 
     # fabric reset at idle, reads in the first cycles after release
     case.op(OP_FAB_RESET, n=2, a=3, c=0)
+    case.model.fab_reset()
     case.read(ADDR_ID, wait=False)
     case.read(bitmap_addr(1, 902), wait=False)
     case.sync()
+
+    # short pulses at many points of a slice read and of a lookup register read, during traffic
+    since = case.snapshot()
+    case.send([tables.descriptor(group) for _ in range(300)])
+    previous = bitmap_addr(1, 902)
+    for k in range(40):
+        offset = 1 + (k // 2) * 12 // 20
+        width = 1 + k % 3
+        delay = 150 + (k * 617) % 2200
+        if k % 2 == 0:
+            case.read(previous, cut=True)
+        elif k % 6 == 1:
+            case.read(ADDR_LOOKUP_STATUS, cut=True)
+        elif k % 6 == 3:
+            case.read_live(ADDR_DESCRIPTORS, since, cut=True)
+        else:
+            case.read_live(ADDR_HITS, since, cut=True)
+        n = k % SLICES
+        kind = k % 5
+        case.op(OP_FAB_RESET, n=(2, 2, 4, 3, 2)[kind], a=width, b=delay, c=offset)
+        case.model.fab_reset()
+        if kind in (0, 4):
+            previous = slice_base(n) + 4 * (460 + k)
+            case.write(previous, case.rng.getrandbits(32))
+            case.read(previous)
+        elif kind == 1:
+            previous = rewrite_addr(n, k % PORTS, 13)
+            case.write(previous, random_rewrite(case))
+            case.read(previous)
+        else:
+            way = k % WAYS
+            bucket = case.rng.randrange(BUCKETS)
+            while (way, bucket) in tables.used:
+                bucket = case.rng.randrange(BUCKETS)
+            tables.used.add((way, bucket))
+            entry = case.rng.getrandbits(59)
+            if kind == 2:
+                case.write(hash_addr(way, bucket, 0), entry & MASK32)
+            # kind 3 commits the staging register, which the fabric reset has cleared
+            case.write(hash_addr(way, bucket, 1), entry >> 32)
+            case.read(hash_addr(way, bucket, 0))
+            case.read(hash_addr(way, bucket, 1))
+    case.idle_wait()
+    case.read_counters()
 
     # traffic still runs
     case.send([tables.descriptor(group) for _ in range(10)])
@@ -1055,6 +1238,10 @@ def case_parity():
     case.send([tables.descriptor(good), tables.descriptor(neighbour), tables.descriptor(good)])
     case.idle_wait()
     case.read_counters()
+    for n in range(SLICES):
+        case.read(slice_base(n) + COPIES_OFFSET, bus_count=True, wait=False)
+        case.read(slice_base(n) + REWRITE_PE_OFFSET, bus_count=True, wait=False)
+    case.sync()
     finish(case)
     return case
 
@@ -1137,6 +1324,29 @@ def case_update():
     case.write_hash(b_way, b_bucket, b.entry())
     case.sync()
     case.send([tables.descriptor(b) for _ in range(20)] + [tables.descriptor(a) for _ in range(5)])
+    case.idle_wait()
+
+    # second drain while the first marker waits behind a stalled bus, with jobs between the markers
+    d = tables.group(180, [0xFFFF, 0x0010, 0x0100, 0x1000], ect=8)
+    case.sync()
+    case.ready(1 << 0, READY_STALL)
+    case.send([tables.descriptor(d) for _ in range(2)])
+    case.op(OP_DESC_WAIT)
+    case.cycles(20)
+    case.write(ADDR_DRAIN, 0, wait=True)
+    case.op(OP_READ, a=ADDR_LOOKUP_STATUS, b=0, c=0x4)
+    case.send([tables.descriptor(d) for _ in range(8)])
+    case.op(OP_DESC_WAIT)
+    case.cycles(40)
+    case.write(ADDR_DRAIN, 0, wait=True)
+    for _ in range(2):
+        case.cycles(100)
+        case.op(OP_READ, a=ADDR_LOOKUP_STATUS, b=0, c=0x4)
+        case.op(OP_READ, a=ADDR_DRAIN, b=0, c=0x1)
+    case.ready(1 << 0, READY_ON)
+    case.poll(ADDR_LOOKUP_STATUS, 0x4, 0x4)
+    case.model.drain_done = 1
+    case.read(ADDR_DRAIN)
     finish(case)
     return case
 
@@ -1147,6 +1357,10 @@ def case_starve():
     tables = Tables(case)
     load_bsa(case)
     load_rewrites(case, [12], ports=range(PORTS))
+
+    # every key bit at 0 and 1 in every way
+    check_hash_ways(case, tables, 800)
+
     groups = [tables.group(700 + i, single_member(case), ect=12) for i in range(16)]
     way_pair = tables.group(720, [0x0400] * 4, ect=12, ways=[3])
     twin = Group(721, way_pair.isid, way_pair.nickname, way_pair.ect, [0x0010] * 4)

@@ -35,7 +35,7 @@ signoff_verdict() {
 
 # FUNCTION
 step cases make check-cases
-step function signoff_verdict build/signoff/ci-function signoff/mre_top.toml --only lock,design,bench
+step function signoff_verdict build/signoff/ci-function signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 
 # FLOW OF THE MAIN PARTITION
 step slice-place make ci-flow

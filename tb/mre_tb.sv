@@ -26,6 +26,7 @@ module mre_tb;
   localparam logic [7:0] OP_LATENCY = 8'd15;
   localparam logic [7:0] OP_FAB_CYCLES = 8'd16;
   localparam logic [7:0] OP_CLEAR_WAIT = 8'd17;
+  localparam logic [7:0] OP_BLOCK_WAIT = 8'd18;
 
   localparam int F_ERROR = 0;
   localparam int F_MARK = 1;
@@ -35,6 +36,7 @@ module mre_tb;
   localparam int F_CUT = 5;
   localparam int F_SIZE = 6;
   localparam int F_HOLD_LOW = 11;
+  localparam int F_BUS_COUNT = 12;
 
   localparam int READY_ON = 0;
   localparam int READY_STALL = 1;
@@ -48,6 +50,7 @@ module mre_tb;
   localparam int TRANSFER_BOUND = 64;  // fab_clk cycles from address phase to the end of the data phase
   localparam int GATE_EDGE = 4;        // first core_clk edge after a core_rst_n fall with no transfer
   localparam int CLEAR_CYCLES = 256;
+  localparam int DRAIN_SLACK = 16;     // copies per bus that may still follow a reported drain marker
 
   logic [127:0] op_mem [MAX_OPS];
   logic [383:0] desc_mem [MAX_DESCS];
@@ -234,6 +237,10 @@ module mre_tb;
   logic [230:0] prev_copy [4];
 
   int quiet_cycles = 0;
+  int blocked_cycles = 0;
+  int bus_copies [4];
+  int bus_error_copies [4];
+  int drain_taken = 0;  // descriptors taken before the address phase of the last DRAIN write
   int outcome_count [4];  // update-window resolutions: none, old, new, either
   longint copies_seen = 0;
 
@@ -257,6 +264,8 @@ module mre_tb;
       ready_param[n] = 0;
       ready_random[n] = 32'h9E37_79B9 * (n + 1);
       burst_left[n] = 0;
+      bus_copies[n] = 0;
+      bus_error_copies[n] = 0;
       sb_ptr[n] = 0;
       sb_pos[n] = 0;
       sb_alive[n] = 2'b01;
@@ -320,6 +329,9 @@ module mre_tb;
     logic [1:0] match;
     logic [182:0] expected;
     copies_seen++;
+    bus_copies[n]++;
+    if (got[182])
+      bus_error_copies[n]++;
     forever begin
       if (sb_ptr[n] >= taken_count) begin
         fail($sformatf("bus %0d: copy port %0d handle %h with no descriptor outstanding", n, got[179:176], handle));
@@ -365,6 +377,22 @@ module mre_tb;
     end
   endtask
 
+  function automatic int copies_owed(input int n, input int limit);
+    int d;
+    int count;
+    int total;
+    total = 0;
+    for (int j = sb_ptr[n]; j < limit; j++) begin
+      d = taken_idx[j];
+      count = slot_count(d, 0, n) < slot_count(d, 1, n) ? slot_count(d, 0, n) : slot_count(d, 1, n);
+      if (j == sb_ptr[n] && sb_started[n])
+        count -= sb_pos[n];
+      if (count > 0)
+        total += count;
+    end
+    return total;
+  endfunction
+
   task automatic settle_buses();
     int d;
     for (int n = 0; n < 4; n++) begin
@@ -391,6 +419,8 @@ module mre_tb;
       sb_started[n] = 0;
       sb_pos[n] = 0;
       prev_offer[n] = 0;
+      bus_copies[n] = 0;
+      bus_error_copies[n] = 0;
     end
     drv_active = 0;
     latency_armed = 0;
@@ -439,6 +469,7 @@ module mre_tb;
     quiet_cycles = any_valid ? 0 : quiet_cycles + 1;
 
     // descriptor handshake
+    blocked_cycles = desc_valid && desc_ready === 1'b0 ? blocked_cycles + 1 : 0;
     if (rst_window && edges_since_fall >= GATE_EDGE) begin
       if (desc_ready !== 1'b0) begin
         if (core_rst_n && released_edges >= CLEAR_CYCLES) begin
@@ -556,6 +587,29 @@ module mre_tb;
     ahb_hsize <= q_flags[slot][F_SIZE] ? q_flags[slot][10:8] : 3'd2;
   endtask
 
+  // COPIES and REWRITE_PARITY_ERRORS against the copies seen on the slice's bus
+  task automatic check_bus_count(input logic [31:0] addr, input logic [31:0] data, input string what);
+    int n;
+    int seen;
+    n = int'(addr[13:12]);
+    seen = addr[11:0] == 12'hC18 ? bus_error_copies[n] : bus_copies[n];
+    if (data != seen)
+      fail($sformatf("%s returned %0d, but bus %0d carried %0d such copies", what, data, n, seen));
+  endtask
+
+  // drain_done read as set: jobs taken before the last DRAIN write must have left their walks
+  task automatic check_drain(input logic [31:0] addr, input logic [31:0] data, input string what);
+    int owed;
+    if (!((addr[17:0] == 18'h01000 && data[2]) || (addr[17:0] == 18'h01004 && data[0])))
+      return;
+    for (int n = 0; n < 4; n++) begin
+      owed = copies_owed(n, drain_taken);
+      if (owed > DRAIN_SLACK)
+        fail($sformatf("%s shows drain_done while bus %0d still owes %0d copies of descriptors taken before the DRAIN write",
+                       what, n, owed));
+    end
+  endtask
+
   task automatic complete(input int slot, input longint cycles);
     logic [31:0] data;
     bit error;
@@ -588,6 +642,10 @@ module mre_tb;
     end else if (q_op[slot] == OP_READ_RANGE && (data < q_b[slot] || data > q_c[slot])) begin
       fail($sformatf("%s returned %0d, expected %0d to %0d", what, data, q_b[slot], q_c[slot]));
     end
+    if (flags[F_BUS_COUNT] && !error)
+      check_bus_count(q_addr[slot], data, what);
+    if (q_op[slot] != OP_WRITE && !error)
+      check_drain(q_addr[slot], data, what);
     done_count++;
   endtask
 
@@ -625,6 +683,8 @@ module mre_tb;
           ahb_hwdata <= q_b[ap_slot];
           if (q_flags[ap_slot][F_MARK])
             mark_addr_time = $realtime;
+          if (q_op[ap_slot] == OP_WRITE && q_addr[ap_slot][17:0] == 18'h01004)
+            drain_taken = taken_count;
         end else begin
           ahb_hwdata <= 32'hDEAD_BEEF;
         end
@@ -848,6 +908,13 @@ module mre_tb;
           poll(a, b, c, 0);
         OP_CLEAR_WAIT:
           clear_wait();
+        OP_BLOCK_WAIT: begin
+          start = cyc;
+          while (blocked_cycles < int'(a) && cyc - start < 20000)
+            @(posedge core_clk);
+          if (blocked_cycles < int'(a))
+            fail($sformatf("descriptors still taken %0d cycles after the stall began: no full job queue", cyc - start));
+        end
         OP_CORE_RESET: begin
           if (c != 0) begin
             wait (dp_valid);
@@ -879,7 +946,10 @@ module mre_tb;
           end else begin
             @(posedge fab_clk);
           end
-          #0.6;
+          if (b != 0)
+            #(real'(b) / 1000.0);
+          else
+            #0.6;
           fab_rst_n = 1'b0;
           paused = 1;
           queue_following(int'(count_arg));
@@ -914,10 +984,12 @@ module mre_tb;
             if (last_copy_cyc[0][a + b - 1] - last_copy_cyc[0][a + 8] > 16 * (longint'(b) - 9))
               fail("full fan-out slower than one descriptor every 16 cycles");
           end else begin
-            print_figure("single_copy_cycles_per_descriptor",
-                         desc_taken_cyc[a + b - 1] - desc_taken_cyc[a + 16], longint'(b) - 17);
+            if (count_arg == 1)
+              print_figure("single_copy_cycles_per_descriptor",
+                           desc_taken_cyc[a + b - 1] - desc_taken_cyc[a + 16], longint'(b) - 17);
             if (desc_taken_cyc[a + b - 1] - desc_taken_cyc[a + 16] > longint'(b) - 17)
-              fail("single-copy groups slower than one descriptor a cycle");
+              fail($sformatf("single-copy groups slower than one descriptor a cycle: %0d cycles for %0d",
+                             desc_taken_cyc[a + b - 1] - desc_taken_cyc[a + 16], b - 17));
           end
         end
         default: begin
