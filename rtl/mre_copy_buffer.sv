@@ -5,7 +5,7 @@ module mre_copy_buffer
   input  logic                    core_clk,
   input  logic                    core_reset,
   input  logic                    scan_en,
-  input  logic                    port_open,
+  input  logic                    port_open_next,   // gate state for the next cycle
 
   // COPIES FROM THE SLICE
   input  logic                    slice_valid,
@@ -69,7 +69,12 @@ module mre_copy_buffer
   assign slice_copy = {slice_port, slice_header, slice_tagged, slice_handle, slice_last, slice_error};
 
   // PORT HANDSHAKE
-  assign copy_valid = head_valid & port_open;
+  // The valid output is its own register, equal to the head's valid and the port gate of the
+  // reset pipeline, so the port is driven from beside it and not across the strip.
+  always_ff @(posedge core_clk) begin
+    copy_valid <= head_valid_next & port_open_next;
+  end
+
   assign pop = copy_valid & copy_ready;
   assign head_free = ~head_valid | pop;
 

@@ -22,12 +22,26 @@ module mre_lookup_way
 );
 
   // BUCKET HASH
+  // Bucket bit j is the XOR of the key bits whose power of x has bit j set modulo the polynomial,
+  // written as one reduction per bit so that it maps to a balanced tree.
+  function automatic logic [7:0][KEY_WIDTH-1:0] hash_masks(input logic [7:0] polynomial);
+    logic [7:0] remainder;
+    remainder = 8'd1;
+    for (int i = 0; i < KEY_WIDTH; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        hash_masks[j][i] = remainder[j];
+      end
+      remainder = {remainder[6:0], 1'b0} ^ (remainder[7] ? polynomial : 8'd0);
+    end
+  endfunction
+
+  localparam logic [7:0][KEY_WIDTH-1:0] HASH_MASK = hash_masks(HASH_POLYNOMIAL[WAY]);
+
   logic [7:0] bucket;
 
   always_comb begin
-    bucket = '0;
-    for (int i = KEY_WIDTH - 1; i >= 0; i--) begin
-      bucket = {bucket[6:0], lookup_key[i]} ^ (bucket[7] ? HASH_POLYNOMIAL[WAY] : 8'd0);
+    for (int j = 0; j < 8; j++) begin
+      bucket[j] = ^(lookup_key & HASH_MASK[j]);
     end
   end
 

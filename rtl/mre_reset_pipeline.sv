@@ -4,7 +4,8 @@ module mre_reset_pipeline (
   input  logic sync_reset,        // mre_reset_sync output, asserts asynchronously
   output logic partition_reset,   // to every core_reset input
   output logic top_reset,         // mirrors the register at each core_reset input
-  output logic port_open          // gate for desc_ready and the copy valids
+  output logic port_open,         // gate for desc_ready
+  output logic port_open_next     // next state of the gate, registered again beside each copy port
 );
 
   logic stage1;
@@ -27,9 +28,10 @@ module mre_reset_pipeline (
   // Closed from the edge after stage2 asserts until the edge after the
   // last reset register has released.
   assign any_stage = stage2 | stage3 | partition_reset | top_reset;
+  assign port_open_next = ~any_stage;
 
   always_ff @(posedge core_clk) begin
-    port_open <= ~any_stage;
+    port_open <= port_open_next;
   end
 
 endmodule

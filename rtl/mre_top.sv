@@ -80,6 +80,7 @@ module mre_top
   logic                 partition_reset;
   logic                 top_reset;
   logic                 port_open;
+  logic                 port_open_next;
   logic                 lookup_desc_ready;
   logic                 lookup_desc_valid;
 
@@ -147,7 +148,8 @@ module mre_top
     .sync_reset      (core_sync_reset),
     .partition_reset (partition_reset),
     .top_reset       (top_reset),
-    .port_open       (port_open)
+    .port_open       (port_open),
+    .port_open_next  (port_open_next)
   );
 
   mre_reset_sync u_fab_reset_sync (
@@ -373,7 +375,7 @@ module mre_top
     .core_clk     (core_clk),
     .core_reset   (partition_reset),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[0]),
     .slice_port   (slice_copy_port[0]),
     .slice_header (slice_copy_header[0]),
@@ -396,7 +398,7 @@ module mre_top
     .core_clk     (core_clk),
     .core_reset   (partition_reset),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[1]),
     .slice_port   (slice_copy_port[1]),
     .slice_header (slice_copy_header[1]),
@@ -419,7 +421,7 @@ module mre_top
     .core_clk     (core_clk),
     .core_reset   (partition_reset),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[2]),
     .slice_port   (slice_copy_port[2]),
     .slice_header (slice_copy_header[2]),
@@ -442,7 +444,7 @@ module mre_top
     .core_clk     (core_clk),
     .core_reset   (partition_reset),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[3]),
     .slice_port   (slice_copy_port[3]),
     .slice_header (slice_copy_header[3]),
