@@ -98,7 +98,7 @@ Findings
    * - DR-17
      - With a four-entry retiming buffer and a registered ready, the copies still in flight when ready falls exceed the free entries unless ready stays low in steady flow, and a full fan-out descriptor then takes 20 to 24 cycles instead of 16.
      - serious
-     - Six-entry buffer (head and five-entry FIFO), ready kept high while at most one copy is held. The slice sends at most two copies after sampling ready low, within the three that the interface allows.
+     - Five-entry buffer (head and four-entry FIFO), ready kept high while at most one copy is held. The slice sends at most two copies after sampling ready low, which the interface now states and an assertion in the slice checks.
      - ``test=workload`` (16 cycles a descriptor), ``test=backpressure``, overflow assertion in the buffer
    * - DR-18
      - Rotating a 48-bit key by 7W bits before an XOR of its six bytes only rotates the same 8-bit fold, so keys that collide in one way collide in all eight. Nine keys with one nickname and I-SIDs 0x000000, 0x000101 up to 0x000808 cannot all be placed while 2,039 entries are free.
@@ -123,7 +123,7 @@ Findings
    * - DR-22
      - Four to six entries of 232 bits under each slice fill a 76 x 5 um band with scan flip-flops alone, and the top's flip-flops exceed the area planned for all its cells.
      - moderate
-     - Bands sized from the measured cell area of the first synthesis. The header bits equal in every copy take no register in the buffer.
+     - Bands sized from the measured cell area of the first synthesis. The buffer keeps only the 108 header bits that vary and rebuilds the rest at the port, and holds five entries instead of six.
      - top placement run (utilization of the bands)
    * - DR-23
      - Branches of about 210 ps that share only the root give 21 ps of derated tap skew from 5% OCV alone, above the 20 ps limit with no nominal skew at all.

@@ -529,7 +529,7 @@ Every partition port is registered next to its pin. ``core_reset`` is synchronou
      - 1
      - room in the retiming buffer (see below)
 
-Between a slice and its retiming buffer, ``copy_ready`` is not a handshake. The slice registers it and starts no copy in a cycle after it has sampled it low. A copy offered with ``copy_valid`` is always taken. After the first edge at which the slice samples ``copy_ready`` low, at most three more copies leave the slice, in the three following cycles. The buffer therefore drops ``copy_ready`` while it still has room for every copy in flight.
+Between a slice and its retiming buffer, ``copy_ready`` is not a handshake. The slice registers it and starts no copy in a cycle after it has sampled it low. A copy offered with ``copy_valid`` is always taken. After the first edge at which the slice samples ``copy_ready`` low, at most two more copies leave the slice, in the two following cycles. The buffer therefore drops ``copy_ready`` while it still has room for every copy in flight.
 
 Job bus fields for a job (``job_kind`` 0):
 

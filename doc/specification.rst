@@ -74,7 +74,7 @@ Slices take jobs without back-pressure. The lookup keeps one credit counter per 
 
 The lookup pipeline never stalls between its input register and its job buffer. ``desc_ready`` is a register, so when it falls the input register and stages 1 to 3 may each hold a descriptor and one more is taken at that edge. The job buffer therefore has five entries, and ``desc_ready`` falls while the descriptors reserved in the pipeline would fill it.
 
-Each copy bus leaves its slice through a retiming buffer of six entries in the top's south band, a head register that drives the port and a five-entry FIFO behind it. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low (the interface allows three). The buffer drops ``copy_ready`` while it still has room for all of them. The buffer computes its ready register from the occupancy after the current edge and keeps it high while at most one copy is held. When it falls, up to four copies can still arrive (the one on the bus and up to three that the interface allows after the slice samples the low), so it needs 1 + 1 + 4 = 6 entries to hold ready high at one copy a cycle. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready. The header bits that are equal in every copy (the 4'h3 nibble of B-DA, the bits shared by the two TPIDs, and the zero I-TAG flag bits) are driven from constants at the port and take no register in the buffer.
+Each copy bus leaves its slice through a retiming buffer of five entries in the top's south band, a head register that drives the port and a four-entry FIFO behind it. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low. The buffer drops ``copy_ready`` while it still has room for all of them. The buffer computes its ready register from the occupancy after the current edge and keeps it high while at most one copy is held. When it falls, up to three copies can still arrive (the one on the bus and the two that the slice may send after it samples the low), so it needs 1 + 1 + 3 = 5 entries to hold ready high at one copy a cycle. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready. The buffer keeps only the header fields that vary (B-DA without its fixed nibble, B-SA and the B-TAG TCI, 108 bits of the 176) and rebuilds the TPIDs, the I-TAG and the untagged layout at the port, because the I-TAG repeats the PCP, DEI and I-SID of the other fields. This takes a third of the buffer's flip-flops out of the south band.
 
 Table access
 ------------

@@ -28,15 +28,20 @@ module mre_copy_buffer
   output logic                    copy_error
 );
 
-  // The slice may still deliver four copies after slice_ready falls: the one
-  // on the bus and three more after it samples the low. Ready is computed one
+  // The slice may still deliver three copies after slice_ready falls: the one
+  // on the bus and two more after it samples the low. Ready is computed one
   // edge before it is seen, so with one copy held in steady flow the buffer
-  // needs 1 + 1 + 4 entries to keep ready high at one copy a cycle.
-  localparam int IN_FLIGHT = 4;
-  localparam int DEPTH = 6;
+  // needs 1 + 1 + 3 entries to keep ready high at one copy a cycle.
+  localparam int IN_FLIGHT = 3;
+  localparam int DEPTH = 5;
   localparam int READY_LIMIT = DEPTH - IN_FLIGHT - 1;
   localparam int FIFO_DEPTH = DEPTH - 1;
-  localparam int COPY_WIDTH = 4 + HEADER_WIDTH + 1 + HANDLE_WIDTH + 1 + 1;
+
+  // A copy is kept as the header fields that vary: B-DA without its fixed
+  // nibble, B-SA and the B-TAG TCI. The I-TAG repeats the PCP, DEI and I-SID
+  // of these, and is rebuilt at the port.
+  localparam int FIELDS_WIDTH = 4 + 88 + 16;
+  localparam int COPY_WIDTH = 4 + FIELDS_WIDTH + 1 + HANDLE_WIDTH + 1 + 1;
 
   logic                  reset;
   logic [COPY_WIDTH-1:0] slice_copy;
@@ -66,7 +71,12 @@ module mre_copy_buffer
     reset <= core_reset;
   end
 
-  assign slice_copy = {slice_port, slice_header, slice_tagged, slice_handle, slice_last, slice_error};
+  // HEADER FIELDS
+  // PCP and DEI sit in header bits [63:60] in both layouts.
+  logic [FIELDS_WIDTH-1:0] slice_fields;
+
+  assign slice_fields = {slice_header[175:172], slice_header[167:80], slice_header[63:48]};
+  assign slice_copy = {slice_port, slice_fields, slice_tagged, slice_handle, slice_last, slice_error};
 
   // PORT HANDSHAKE
   // The valid output is its own register, equal to the head's valid and the port gate of the
@@ -153,11 +163,26 @@ module mre_copy_buffer
     head_data <= head_data_next;
   end
 
-  logic [HEADER_WIDTH-1:0] head_header;
+  // HEADER REBUILD
+  logic [FIELDS_WIDTH-1:0] head_fields;
+  logic [47:0]             backbone_da;
+  logic [47:0]             backbone_sa;
+  logic [15:0]             tag_control;
+  logic [47:0]             service_tag;
 
-  // The fixed header bits come from constants, so they take no register here.
-  assign {copy_port, head_header, copy_tagged, copy_handle, copy_last, copy_error} = head_data;
-  assign copy_header = (head_header & ~HEADER_FIXED_MASK) | HEADER_FIXED_VALUE;
+  assign {copy_port, head_fields, copy_tagged, copy_handle, copy_last, copy_error} = head_data;
+  assign backbone_da = {head_fields[107:104], 4'h3, head_fields[103:64]};
+  assign backbone_sa = head_fields[63:16];
+  assign tag_control = head_fields[15:0];
+  assign service_tag = {ITAG_TPID, tag_control[15:12], 4'b0000, backbone_da[23:0]};
+
+  always_comb begin
+    if (copy_tagged) begin
+      copy_header = {backbone_da, backbone_sa, BTAG_TPID, tag_control, service_tag};
+    end else begin
+      copy_header = {backbone_da, backbone_sa, service_tag, 32'd0};
+    end
+  end
 
   // OVERFLOW CHECK
   always_ff @(posedge core_clk) begin

@@ -667,10 +667,10 @@ module mre_slice
   end
 
   // CHECKS
-  logic [2:0] ready_history;      // sampled copy_ready of the three cycles before, checks only
+  logic [1:0] ready_history;      // sampled copy_ready of the two cycles before, checks only
 
   always_ff @(posedge core_clk) begin
-    ready_history <= {ready_history[1:0], copy_ready_q};
+    ready_history <= {ready_history[0], copy_ready_q};
   end
 
   always_ff @(posedge core_clk) begin
@@ -680,8 +680,8 @@ module mre_slice
       assert (!(access_arrival && (access_valid || response_pending)));
       assert (!(job_valid && clearing));
       assert (!(landing_valid && next_valid && !walk_free));
-      // At most three copies follow the first edge that samples copy_ready low.
-      assert (!(copy_valid && !copy_ready_q && ready_history == 3'b000));
+      // At most two copies follow the first edge that samples copy_ready low.
+      assert (!(copy_valid && !copy_ready_q && ready_history == 2'b00));
     end
   end
 
