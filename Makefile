@@ -14,8 +14,11 @@ all: test
 cases:
 	$(PYTHON) model/mre_model.py --write tests/cases
 
+# The committed cases must be what the model writes now.
 check-cases:
-	$(PYTHON) scripts/check_cases.py
+	rm -rf build/cases
+	$(PYTHON) model/mre_model.py --write build/cases > /dev/null
+	diff -r -q --exclude='*.tcl' --exclude='*.sed' tests/cases build/cases
 
 # FUNCTION
 bench:
@@ -24,7 +27,8 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/mre_top.toml -j $(JOBS) --only mutants --out build/signoff/mutants
 
--include flow/flow.mk
+include flow/flow.mk
+include flow/top.mk
 
 # CONTINUOUS INTEGRATION
 test ci:

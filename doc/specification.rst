@@ -237,6 +237,39 @@ The strip lies between the ingress pipeline (north) and the traffic manager (sou
 
 The slice core follows from (2,500 + 1,101) / 0.54 = 6,670 um2, and the lookup core from (2,500 + 5,618) / 0.52 = 15,610 um2. At a common height of 88 um the widths are 76 and 178 um. Four slices, the lookup and four channels of 4 um give 4 x 76 + 178 + 16 = 498 um, about 497 um with the rounded widths.
 
+The first synthesis replaced the planned areas. Flip-flops are counted at the size of their scan twins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - cells
+     - cell area (um2)
+     - macro area (um2)
+     - outline (um)
+   * - ``mre_slice``
+     - 8,627
+     - 1,454
+     - 1,101
+     - 68.3 x 74.0 at 54%
+   * - ``mre_lookup``
+     - 7,969
+     - 1,222
+     - 5,618
+     - 185.3 x 74.0 at 52%
+   * - top logic
+     - 13,580
+     - 2,270
+     -
+     - north band 6.7, south band 14.0 um tall
+   * - strip
+     -
+     -
+     -
+     - 477.4 x 96.9, 4.9:1
+
+The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band follows from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um, rounded to whole rows and the 0.048 um grid), and the north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps.
+
 - The plan's average of 0.125 um2 a cell is too small for the top's own logic, which is mostly scan flip-flops (0.36 um2 each) in the copy buffers, stations and hub. The bands are therefore sized from the measured cell area of the first synthesis, and the strip grows taller than 98 um.
 - West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
 - The north band holds the hub (AHB slave, crossing, registers, table sequencer, reset synchronisers), the centre station above the lookup and a station above each pair of slices. The south band holds the four copy-bus retiming buffers, each under its slice and above its copy port.

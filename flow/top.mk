@@ -1,7 +1,6 @@
 # TOP LEVEL
 # mre_top is built from its own synthesis and from views of the placed
 # partitions. The views are rebuilt whenever a partition's placement changes.
-SDC_SHIFT_mre_top ?= constraints/mre_top.shift.sdc
 VIEW_CORNERS := SS TT FF
 TOP_PARTITIONS := mre_slice mre_lookup
 
@@ -24,7 +23,8 @@ run_top_stage = $(top_env) $(OPENROAD) flow/scripts/$(1).tcl > build/mre_top/$(2
 # The front end gives each partition instance its module's parameter values,
 # which OpenROAD's netlist reader rejects. No instance overrides one, so the
 # list is dropped from the netlist.
-build/mre_top/1_synth.v: flow/mre_top/config.mk $(RTL_FILES) $(SDC_FUNC_mre_top)
+$(eval $(call stamp_rule,mre_top-synth,flow/mre_top/config.mk $(RTL_FILES) $(SDC_FUNC_mre_top)))
+build/mre_top/1_synth.v: $(call stamp,mre_top-synth)
 	mkdir -p build/mre_top
 	rm -rf build/mre_top/orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/mre_top/config.mk \
@@ -43,17 +43,18 @@ view_env = DESIGN_NAME=$(1) BUILD_DIR=build/$(1) VIEW_DIR=build/abstracts/$(1) P
   MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)"
 
 define view_rules
-build/abstracts/$(1)/$(1).views.sdc: $(SDC_FUNC_$(1))
+$(eval $(call stamp_rule,$(1)-views,$(SDC_FUNC_$(1)) flow/scripts/top_abstract.tcl flow/scripts/load.tcl))
+build/abstracts/$(1)/$(1).views.sdc: $(call stamp,$(1)-views)
 	mkdir -p build/abstracts/$(1)
-	sed '/set_driving_cell/d' $$< > $$@
+	sed '/set_driving_cell/d' $(SDC_FUNC_$(1)) > $$@
 
-build/abstracts/$(1)/$(1).lef: build/$(1)/4_place.odb flow/scripts/top_abstract.tcl
+build/abstracts/$(1)/$(1).lef: build/$(1)/4_place.odb $(call stamp,$(1)-views)
 	mkdir -p build/abstracts/$(1)
 	$(call view_env,$(1)) VIEW=lef $(OPENROAD) flow/scripts/top_abstract.tcl > build/abstracts/$(1)/lef.log 2>&1 \
 	  || { tail -n 30 build/abstracts/$(1)/lef.log; exit 1; }
 
 $(foreach c,$(VIEW_CORNERS),build/abstracts/$(1)/$(1)_$(c).lib): build/abstracts/$(1)/$(1)_%.lib: \
-  build/$(1)/4_place.odb build/abstracts/$(1)/$(1).views.sdc flow/scripts/top_abstract.tcl flow/scripts/load.tcl
+  build/$(1)/4_place.odb build/abstracts/$(1)/$(1).views.sdc
 	$(call view_env,$(1)) VIEW=timing CORNER=$$* $(OPENROAD) flow/scripts/top_abstract.tcl \
 	  > build/abstracts/$(1)/$$*.log 2>&1 || { tail -n 30 build/abstracts/$(1)/$$*.log; exit 1; }
 
@@ -64,26 +65,27 @@ endef
 $(foreach p,$(TOP_PARTITIONS),$(eval $(call view_rules,$(p))))
 
 # FLOORPLAN, POWER GRID, PLACEMENT
-build/mre_top/2_floorplan.odb: build/mre_top/1_synth.v $(SDC_FUNC_mre_top) $(view_lefs) $(call view_libs,SS) \
-  flow/scripts/load.tcl flow/scripts/top_load.tcl flow/scripts/top_floorplan.tcl
+$(eval $(call stamp_rule,mre_top-floorplan,$(SDC_FUNC_mre_top) flow/scripts/load.tcl flow/scripts/top_load.tcl flow/scripts/top_floorplan.tcl))
+$(eval $(call stamp_rule,mre_top-pdn,flow/scripts/top_load.tcl flow/scripts/top_pdn.tcl))
+$(eval $(call stamp_rule,mre_top-place,flow/scripts/top_load.tcl flow/scripts/top_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl))
+
+build/mre_top/2_floorplan.odb: build/mre_top/1_synth.v $(view_lefs) $(call view_libs,SS) $(call stamp,mre_top-floorplan)
 	$(call run_top_stage,top_floorplan,2_floorplan)
 
-build/mre_top/3_pdn.odb: build/mre_top/2_floorplan.odb flow/scripts/top_pdn.tcl
+build/mre_top/3_pdn.odb: build/mre_top/2_floorplan.odb $(call stamp,mre_top-pdn)
 	$(call run_top_stage,top_pdn,3_pdn)
 
-build/mre_top/4_place.odb: build/mre_top/3_pdn.odb flow/scripts/top_place.tcl flow/scripts/scan_stitch.tcl \
-  flow/scripts/report_timing.tcl
+build/mre_top/4_place.odb: build/mre_top/3_pdn.odb $(call stamp,mre_top-place)
 	$(call run_top_stage,top_place,4_place)
 
 .PHONY: mre_top-place mre_top-views
 mre_top-views: $(foreach p,$(TOP_PARTITIONS),$(p)-views)
-mre_top-place: build/mre_top/4_place.odb
+mre_top-place: mre_top-views build/mre_top/4_place.odb
 
 # LAYOUT PICTURE
-# layout_image.py draws a 88 um tall partition, so the width it is given is
-# scaled to keep the strip's aspect ratio.
+# KLayout reads LEF paths from the DEF's folder, so the partitions' LEFs are
+# given whole.
 build/mre_top/4_place.png: build/mre_top/4_place.odb flow/scripts/layout_image.py
-	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(call cell_lefs,mre_top) $(view_lefs)" klayout -zz \
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(call cell_lefs,mre_top) $(abspath $(view_lefs))" klayout -zz \
 	  -rd def_file=build/mre_top/4_place.def -rd image_file=$@ \
-	  -rd width=$$(awk '/^die_um/ {print 88 * $$2 / $$4}' build/mre_top/outline.txt) \
 	  -r flow/scripts/layout_image.py

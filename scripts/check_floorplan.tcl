@@ -1,5 +1,3 @@
-# Usage: DESIGN_NAME=mre_slice DEF=build/mre_slice/4_place.def LEFS="..." \
-#   openroad -exit -no_init scripts/check_floorplan.tcl
 set design $::env(DESIGN_NAME)
 set misses {}
 proc miss {text} {
@@ -23,7 +21,7 @@ set plan {
   mre_slice  {utilization 0.54 north_edge {core_clk core_reset scan_* job_* tbl_rsp_* drain_done} south_edge {copy_*}}
   mre_lookup {utilization 0.52 north_edge {*} south_edge {}}
 }
-set die_height 88.0
+set die_height $::env(PARTITION_HEIGHT)
 set halo_x 1.0
 set halo_y 1.08
 set pair_channel 8.0

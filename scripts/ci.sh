@@ -38,12 +38,12 @@ step cases make check-cases
 step function signoff_verdict build/signoff/ci-function signoff/mre_top.toml --only lock,design,bench,coverage,mutants
 
 # FLOW OF THE MAIN PARTITION
-step slice-place make ci-flow
-step floorplan-check make check-floorplan
-step floorplan-check-fails make check-floorplan-bad
+# The slice is placed and held to the floorplan; the other levels are
+# synthesised for their early sign-off meanwhile.
+step flow make -j3 ci-flow build/mre_lookup/1_synth.v build/mre_top/1_synth.v
 
 # EARLY SIGN-OFF OF EVERY LEVEL
-step early-slice signoff_verdict build/signoff/ci-early-slice signoff/mre_slice.toml --early build/mre_slice/3_place_gp.odb
+step early-slice signoff_verdict build/signoff/ci-early-slice signoff/mre_slice.toml --early build/mre_slice/4_place.odb
 step early-lookup signoff_verdict build/signoff/ci-early-lookup signoff/mre_lookup.toml --early build/mre_lookup/1_synth.v
 step early-top signoff_verdict build/signoff/ci-early-top signoff/mre_top.toml --early build/mre_top/1_synth.v
 

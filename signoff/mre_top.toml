@@ -24,6 +24,16 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram7_256x32"
 
+[[macro]]
+name = "mre_slice"
+lef = "build/abstracts/mre_slice/mre_slice.lef"
+lib = { slow = "build/abstracts/mre_slice/mre_slice_SS.lib", typical = "build/abstracts/mre_slice/mre_slice_TT.lib", fast = "build/abstracts/mre_slice/mre_slice_FF.lib" }
+
+[[macro]]
+name = "mre_lookup"
+lef = "build/abstracts/mre_lookup/mre_lookup.lef"
+lib = { slow = "build/abstracts/mre_lookup/mre_lookup_SS.lib", typical = "build/abstracts/mre_lookup/mre_lookup_TT.lib", fast = "build/abstracts/mre_lookup/mre_lookup_FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -14,8 +14,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # SYNTHESIS
-# Mapping is done against the slow corner, and the stock adder map is left out
-# because its full-adder cells are slower than ABC's own logic at 840 ps.
+# Synthesis maps at the slow corner and without the stock adder map, whose
+# full-adder cells are slow on ASAP7.
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDER_MAP_FILE =

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # Every partition has the same height, so the width follows from the area.
 # The die width is kept on a 0.432 um grid, a whole number of sites and M5 tracks.
 set utilization $::env(UTILIZATION)
-set die_height 88.0
+set die_height $::env(PARTITION_HEIGHT)
 set row_height 0.270
 set margin 1.080
 set rows [expr {int(($die_height - 2 * $margin) / $row_height)}]

@@ -27,5 +27,8 @@ while not layers.at_end():
     view.set_layer_properties(layers, props)
     layers.next()
 
+top = view.cellview(0).layout().top_cell()
+box = top.bbox()
 view.zoom_fit()
-view.save_image(image_file, 1600, int(1600 * 88 / float(width)))
+pixels = int(globals().get("size", "1600"))
+view.save_image(image_file, pixels, int(pixels * box.height() / box.width()))

@@ -154,6 +154,25 @@ proc spread_pins {names edge spans} {
   }
 }
 
+# Every supply pin is on its net, and both nets form one connected grid.
+proc check_supplies {} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unconnected] > 0} {
+    puts "ERROR: supply pins left unconnected: [lrange $unconnected 0 19]"
+    error "[llength $unconnected] unconnected supply pins"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::build_dir/$net.grid.rpt
+  }
+}
+
 proc load_stage {stage} {
   read_db $::build_dir/$stage.odb
   set ::block [ord::get_db_block]

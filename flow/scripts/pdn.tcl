@@ -31,21 +31,6 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# SUPPLY CHECKS
-set unconnected {}
-foreach inst [$::block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $unconnected] > 0} {
-  puts "ERROR: supply pins left unconnected by global_connect: [lrange $unconnected 0 19]"
-  error "[llength $unconnected] unconnected supply pins"
-}
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $build_dir/3_pdn.$net.rpt
-}
+check_supplies
 
 save_stage 3_pdn

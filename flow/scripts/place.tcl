@@ -44,11 +44,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
 check_constraints
+global_connect
+check_supplies
 
 save_stage 4_place
 source [file join [file dirname [info script]] report_timing.tcl]

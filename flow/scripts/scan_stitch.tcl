@@ -32,7 +32,7 @@ proc snake {flops downward} {
 }
 
 proc is_synchroniser_input {inst} {
-  return [regexp {(^|\.)stage1(\$|$)} [$inst getName]]
+  return [regexp {(^|[./])stage1(\$|$)} [$inst getName]]
 }
 
 set chained 0

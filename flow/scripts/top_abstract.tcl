@@ -14,8 +14,10 @@ if {$::env(VIEW) eq "lef"} {
 
 # TIMING VIEW
 # One corner is loaded per session, so each view gets its own corner's
-# clock-to-output. The clock is still ideal at this stage, so the arcs carry
-# no insertion delay.
+# clock-to-output. The partition has no clock tree yet: its clock-to-output
+# and setup arcs assume an ideal clock, and its clock tree path arcs hold
+# the delay of the unbuffered clock net, which the top must not propagate.
+# scan_en is freed so that the view also carries the scan arcs of shift mode.
 read_constraints
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl

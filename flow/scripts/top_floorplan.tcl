@@ -13,11 +13,6 @@ proc microns {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# On a multiple of the step, rounding up.
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 # PARTITIONS
 # West to east: the first two slices, the lookup, the last two slices.
 set slices [insts_of_master mre_slice]
@@ -30,7 +25,9 @@ set partitions [concat [lrange $slices 0 1] $lookup [lrange $slices 2 3]]
 # TOP LOGIC BY PLACE
 # Each copy buffer goes under the slice with the same number. The side
 # stations go above their pair of slices, and the hub, the centre station,
-# the reset logic and the glue above the lookup.
+# the reset synchronisers and the glue above the lookup. The reset pipeline
+# goes under the lookup, midway between the four copy valids that its port
+# gate drives and the partitions' reset pins.
 set placements [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -43,6 +40,8 @@ foreach inst [$block getInsts] {
     set place west
   } elseif {[string match u_station_east/* $name]} {
     set place east
+  } elseif {[string match u_reset_pipeline/* $name]} {
+    set place reset
   } else {
     set place centre
   }
@@ -80,19 +79,20 @@ set core_width [expr {([llength $partitions] - 1) * $channel}]
 foreach inst $partitions {
   set core_width [expr {$core_width + [microns [[$inst getMaster] getWidth]]}]
 }
-set row_width [expr {$core_width + 0.0}]
-set core_width [snap_up $core_width 0.432]
-set row_offset [expr {round(($core_width - $row_width) / 2 / 0.048) * 0.048}]
+set partition_row_width $core_width
+set core_width [expr {ceil($core_width / 0.432 - 1e-9) * 0.432}]
+set row_offset [expr {round(($core_width - $partition_row_width) / 2 / 0.048) * 0.048}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 
 # BANDS
 # A band holds its logic at 60% of its rows, after the halo that keeps it
 # clear of the partitions. Each copy buffer has the column under its slice,
-# so the largest buffer sets the south band. The north band is at least 20
-# rows, which holds one pair of M6 supply straps and the pins' escapes.
+# the channels staying empty down to the core edge, so the largest buffer
+# sets the south band. The north band is at least 20 rows, which holds one
+# pair of M6 supply straps and the pins' escapes.
 set band_utilization 0.60
 set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
-set column_width [expr {$slice_width + $channel / 2}]
+set column_width $slice_width
 set copy_area 0.0
 foreach index {0 1 2 3} {
   set copy_area [expr {max($copy_area, [dict get $area copy$index])}]
@@ -101,8 +101,8 @@ set south_rows [expr {int(ceil($copy_area / $band_utilization / $column_width / 
 set south_height [expr {$south_rows * $row_height + $halo_y}]
 
 set lookup_width [microns [[[lindex $lookup 0] getMaster] getWidth]]
-set pair_width [expr {2 * $slice_width + 1.5 * $channel}]
-set north_rows [expr {int(ceil(max([dict get $area centre] / ($lookup_width + $channel),
+set pair_width [expr {2 * $slice_width + $channel}]
+set north_rows [expr {int(ceil(max([dict get $area centre] / $lookup_width,
   [dict get $area west] / $pair_width, [dict get $area east] / $pair_width) / $band_utilization / $row_height))}]
 set north_rows [expr {max($north_rows, 20)}]
 set north_height [expr {$north_rows * $row_height + $halo_y}]
@@ -161,9 +161,14 @@ close $outline
 puts "Outline: die $die_width x $die_height um, south band [format %.2f $south_height] um, north band [format %.2f $north_height] um"
 
 # REGIONS
-# Fences keep each group of top logic in its place. Repair buffers are
-# added to the fence they land in before every legalisation.
+# Fences keep each group of top logic in its place, and the placement stage
+# holds every cell to its fence. A fence's edges are moved inward onto the
+# site and row grid, so that a cell moved to an edge stands on a site.
 proc fence {name insts x1 y1 x2 y2} {
+  set x1 [expr {$::core_left + ceil(($x1 - $::core_left) / 0.054 - 1e-6) * 0.054}]
+  set x2 [expr {$::core_left + floor(($x2 - $::core_left) / 0.054 + 1e-6) * 0.054}]
+  set y1 [expr {$::core_bottom + ceil(($y1 - $::core_bottom) / $::row_height - 1e-6) * $::row_height}]
+  set y2 [expr {$::core_bottom + floor(($y2 - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
@@ -174,10 +179,17 @@ proc fence {name insts x1 y1 x2 y2} {
 }
 
 set north_bottom [expr {$partition_top + $halo_y}]
+set centre_x [expr {$die_width / 2}]
 set south_top [expr {$partition_y - $halo_y}]
 foreach box $partition_boxes {
   lassign $box name left right
-  dict set column $name [list [expr {max($core_left, $left - $channel / 2)}] [expr {min($core_right, $right + $channel / 2)}]]
+  if {$box eq [lindex $partition_boxes 0]} {
+    set left $core_left
+  }
+  if {$box eq [lindex $partition_boxes end]} {
+    set right $core_right
+  }
+  dict set column $name [list $left $right]
 }
 foreach index {0 1 2 3} {
   lassign [dict get $column u_slice$index] left right
@@ -185,25 +197,32 @@ foreach index {0 1 2 3} {
 }
 set lookup_left [lindex [dict get $column [[lindex $lookup 0] getName]] 0]
 set lookup_right [lindex [dict get $column [[lindex $lookup 0] getName]] 1]
-fence west [dict get $placements west] $core_left $north_bottom $lookup_left $core_top
+fence west [dict get $placements west] $core_left $north_bottom [lindex [dict get $column u_slice1] 1] $core_top
 fence centre [dict get $placements centre] $lookup_left $north_bottom $lookup_right $core_top
-fence east [dict get $placements east] $lookup_right $north_bottom $core_right $core_top
+
+# The south band under the lookup holds only the reset pipeline, in a box at
+# mid-strip. The rest of it stays free for later hold and clock buffers.
+set reset_half_width 10.8
+fence reset [dict get $placements reset] [expr {$centre_x - $reset_half_width}] $core_bottom \
+  [expr {$centre_x + $reset_half_width}] $south_top
+fence east [dict get $placements east] [lindex [dict get $column u_slice2] 0] $north_bottom $core_right $core_top
 
 # CLOCK ENTRY
 # The H-tree's root buffer and the partitions' tap buffers go above the
-# partitions' clock pins, so those spots in the north band stay free.
+# partitions' clock pins, so those spots in the north band are kept free of
+# logic. The blockages are soft, because they hold tap cells, and the
+# placement stage moves logic off them.
 set clock_keepout 2.16
 foreach inst $partitions {
   set pin [[$inst findITerm core_clk] getBBox]
   set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  create_blockage -region [list [expr {$x - $clock_keepout}] $north_bottom [expr {$x + $clock_keepout}] $core_top]
+  create_blockage -soft -region [list [expr {$x - $clock_keepout}] $north_bottom [expr {$x + $clock_keepout}] $core_top]
 }
 
 # PINS
 # Descriptors, scan and the core reset enter west of the clock, AHB, the
 # fabric clock and its reset east of it. core_clk sits at mid-edge, the root
 # of the later H-tree, over the lookup's own clock pin.
-set centre_x [expr {$die_width / 2}]
 set west_pins {}
 set east_pins {}
 set copy_pins [dict create]
@@ -237,16 +256,51 @@ foreach index {0 1 2 3} {
 }
 
 # ROWS AND TAPS
+# No row is left beside the partitions, and the rows of both bands are cut
+# under every channel, so that the channels stay empty from edge to edge and
+# no two fences touch.
 cut_rows -endcap_master TAPCELL_ASAP7_75t_$primary_tag -halo_width_x 1.0 -halo_width_y $halo_y
-set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMin]] >= $south_top - 1e-6 && [microns [$box yMax]] <= $north_bottom + 1e-6} {
+  if {[microns [$box yMax]] > $south_top + 1e-6 && [microns [$box yMin]] < $north_bottom - 1e-6} {
     odb::dbRow_destroy $row
-    incr removed
   }
 }
-puts "Rows: $removed row segments removed from the channels"
+
+proc cut_row_gap {row left right} {
+  set box [$row getBBox]
+  if {[$box xMax] <= $left || [$box xMin] >= $right} {
+    return
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set pieces {}
+  if {[$box xMin] < $left} {
+    lappend pieces [list [$box xMin] [expr {($left - [$box xMin]) / $site_width}]]
+  }
+  if {[$box xMax] > $right} {
+    set start [expr {[$box xMin] + int(ceil(($right - [$box xMin]) / double($site_width))) * $site_width}]
+    lappend pieces [list $start [expr {([$box xMax] - $start) / $site_width}]]
+  }
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  foreach piece $pieces {
+    lassign $piece x sites
+    if {$sites > 0} {
+      odb::dbRow_create $::block ${name}_$x $site $x $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+
+foreach current [lrange $partition_boxes 0 end-1] next [lrange $partition_boxes 1 end] {
+  set left [expr {round([lindex $current 2] * $dbu)}]
+  set right [expr {round([lindex $next 1] * $dbu)}]
+  foreach row [$block getRows] {
+    cut_row_gap $row $left $right
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_tag -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
   -halo_width_x 1.0 -halo_width_y $halo_y
 

@@ -24,8 +24,9 @@ proc check_top_constraints {} {
 }
 
 # Every placeable cell belongs to one fence. A cell the flow has added
-# (tie, repair or scan buffer) joins the fence it stands in, or else the
-# fence of the first grouped cell on its nets.
+# joins the nearest fence if it is placed (repair buffers), or else the
+# fence of the first fenced cell on its nets. Tie cells always go by their
+# load, because repair_tie_fanout places them before their loads are.
 proc join_fences {} {
   set boxes {}
   foreach region [$::block getRegions] {
@@ -35,42 +36,108 @@ proc join_fences {} {
   }
   set joined 0
   foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$inst getRegion] ne "NULL" || [$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![[$inst getMaster] isCore]} {
       continue
     }
     set home NULL
-    if {[$inst isPlaced]} {
+    if {[$inst isPlaced] && ![string match TIE* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
+      set nearest Inf
       foreach box $boxes {
         lassign $box region x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        set distance [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+        if {$distance < $nearest} {
+          set nearest $distance
           set home $region
-          break
         }
       }
-    }
-    foreach iterm [$inst getITerms] {
-      if {$home ne "NULL"} {
-        break
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set region [[$other getInst] getRegion]
-        if {$region ne "NULL"} {
-          set home $region
+    } else {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set region [[$other getInst] getRegion]
+          if {$region ne "NULL"} {
+            set home $region
+            break
+          }
+        }
+        if {$home ne "NULL"} {
           break
         }
       }
     }
     if {$home eq "NULL"} {
-      error "[$inst getName] is in no fence and touches no fenced cell"
+      error "[$inst getName] is unplaced and touches no fenced cell"
     }
     $home addInst $inst
     incr joined
   }
   puts "Fences: $joined added cells joined a fence"
+}
+
+# FENCE LEGALISATION
+# Neither the global placer nor the legaliser holds a fence here: the
+# placer counts every partition's area into each group's region and diverges
+# (GPL-0304), and the legaliser with groups moves thousands of cells inside
+# fences that they already sit in. Nor do they keep cells out of a soft
+# blockage. So a cell outside its fence is moved in, and a cell on a soft
+# blockage is moved to its nearer side, each a margin deep, and the whole is
+# legalised. A cell that the legaliser pushes out of a crowded edge goes
+# back in the next round, twice as deep.
+proc clamp_into_fences {margin} {
+  set keepouts {}
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend keepouts [$blockage getBBox]
+    }
+  }
+  set moved {}
+  foreach region [$::block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$region getRegionInsts] {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      lassign [$inst getLocation] x y
+      set x_margin [expr {min($margin, ([$box xMax] - [$box xMin] - $width) / 2)}]
+      set y_margin [expr {min($margin, ([$box yMax] - [$box yMin] - $height) / 2)}]
+      set x_in $x
+      set y_in $y
+      if {$x < [$box xMin] || $x > [$box xMax] - $width} {
+        set x_in [expr {min(max($x, [$box xMin] + $x_margin), [$box xMax] - $x_margin - $width)}]
+      }
+      if {$y < [$box yMin] || $y > [$box yMax] - $height} {
+        set y_in [expr {min(max($y, [$box yMin] + $y_margin), [$box yMax] - $y_margin - $height)}]
+      }
+      foreach keepout $keepouts {
+        if {$x_in + $width > [$keepout xMin] && $x_in < [$keepout xMax] &&
+            $y_in + $height > [$keepout yMin] && $y_in < [$keepout yMax]} {
+          set west [expr {[$keepout xMin] - $margin - $width}]
+          set east [expr {[$keepout xMax] + $margin}]
+          set x_in [expr {$x_in - $west < $east - $x_in && $west >= [$box xMin] ? $west : $east}]
+        }
+      }
+      if {$x_in != $x || $y_in != $y} {
+        $inst setLocation $x_in $y_in
+        lappend moved "[$inst getName] ([$region getName])"
+      }
+    }
+  }
+  return $moved
+}
+
+proc legalise_in_fences {} {
+  set margin [expr {2 * [$::block getDbUnitsPerMicron]}]
+  for {set round 1} {$round <= 8} {incr round} {
+    set moved [clamp_into_fences [expr {int($margin)}]]
+    puts "Fences: round $round moved [llength $moved] cells into their fence"
+    if {[llength $moved] == 0 && $round > 1} {
+      return
+    }
+    detailed_placement -max_displacement {300 60}
+    set margin [expr {$margin * 2}]
+  }
+  error "cells still leave their fence or enter a keep-out after legalisation: [lrange $moved 0 9]"
 }
