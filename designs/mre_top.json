@@ -76,6 +76,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mre_model.py",
   "macros": [
+    "mre_slice",
+    "mre_lookup",
     "fakeram_256x64",
     "fakeram7_256x34",
     "fakeram7_256x32"
