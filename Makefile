@@ -18,7 +18,7 @@ cases:
 check-cases:
 	rm -rf build/cases
 	$(PYTHON) model/mre_model.py --write build/cases > /dev/null
-	diff -r -q --exclude='*.tcl' --exclude='*.sed' tests/cases build/cases
+	diff -r -q -x '*.tcl' -x '*.sed' -x '*.json' tests/cases build/cases
 
 # FUNCTION
 bench:
@@ -29,6 +29,8 @@ mutants:
 
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/sims.mk
 
 # CONTINUOUS INTEGRATION
 test ci:

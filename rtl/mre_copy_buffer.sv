@@ -163,6 +163,19 @@ module mre_copy_buffer
     head_data <= head_data_next;
   end
 
+  // LAST AND ERROR
+  // These two leave the head in registers of their own with a reset, so that
+  // they are known from reset on, before the first copy.
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      copy_last <= 1'b0;
+      copy_error <= 1'b0;
+    end else if (head_load) begin
+      copy_last <= head_data_next[1];
+      copy_error <= head_data_next[0];
+    end
+  end
+
   // HEADER REBUILD
   logic [FIELDS_WIDTH-1:0] head_fields;
   logic [47:0]             backbone_da;
@@ -170,7 +183,10 @@ module mre_copy_buffer
   logic [15:0]             tag_control;
   logic [47:0]             service_tag;
 
-  assign {copy_port, head_fields, copy_tagged, copy_handle, copy_last, copy_error} = head_data;
+  logic                    stored_last;
+  logic                    stored_error;
+
+  assign {copy_port, head_fields, copy_tagged, copy_handle, stored_last, stored_error} = head_data;
   assign backbone_da = {head_fields[107:104], 4'h3, head_fields[103:64]};
   assign backbone_sa = head_fields[63:16];
   assign tag_control = head_fields[15:0];
@@ -184,9 +200,21 @@ module mre_copy_buffer
     end
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset && check_arm == CHECK_ARMED;
+
   // OVERFLOW CHECK
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (checks_armed) begin
       assert (!(fifo_push && fifo_full && !fifo_pop));
     end
   end

@@ -104,9 +104,21 @@ module mre_hub_core (
     end
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      check_arm <= mre_pkg::CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !core_reset && check_arm == mre_pkg::CHECK_ARMED;
+
   // SINGLE ACCESS CHECK
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (checks_armed) begin
       assert (!(response && state != STATE_WAIT));
     end
   end

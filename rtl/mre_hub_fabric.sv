@@ -184,7 +184,9 @@ module mre_hub_fabric
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       pending <= capture | pending & reset_capture;
-      reset_capture <= capture | reset_capture;
+      // A capture is held only while its data phase waits. A power-up value
+      // goes at the first edge at which the bus shows HREADY high.
+      reset_capture <= capture | reset_capture & ~ahb_hready;
       hreadyout_reg <= ~(capture | pending & reset_capture);
       hresp_reg <= 1'b0;
       request <= 1'b0;

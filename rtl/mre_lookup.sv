@@ -397,6 +397,18 @@ module mre_lookup
     job_data <= slice_send ? access_job : issue_job;
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset && check_arm == CHECK_ARMED;
+
   // CREDITS
   for (genvar n = 0; n < SLICES; n++) begin : g_credit
     always_ff @(posedge core_clk) begin
@@ -407,13 +419,13 @@ module mre_lookup
       end
     end
 
-    credit_within_depth : assert property (@(posedge core_clk) disable iff (reset)
+    credit_within_depth : assert property (@(posedge core_clk) disable iff (!checks_armed)
       credit[n] <= CREDIT_WIDTH'(JOB_QUEUE_DEPTH));
 
-    credit_no_overflow : assert property (@(posedge core_clk) disable iff (reset)
+    credit_no_overflow : assert property (@(posedge core_clk) disable iff (!checks_armed)
       !(credit_return[n] && !issue && credit[n] == CREDIT_WIDTH'(JOB_QUEUE_DEPTH)));
 
-    credit_no_underflow : assert property (@(posedge core_clk) disable iff (reset)
+    credit_no_underflow : assert property (@(posedge core_clk) disable iff (!checks_armed)
       !(issue && credit[n] == '0));
   end
 
@@ -449,10 +461,10 @@ module mre_lookup
     end
   end
 
-  reserved_within_buffer : assert property (@(posedge core_clk) disable iff (reset)
+  reserved_within_buffer : assert property (@(posedge core_clk) disable iff (!checks_armed)
     reserved + RESERVED_WIDTH'(item0) <= RESERVED_WIDTH'(JOB_BUFFER_DEPTH));
 
-  one_request_outstanding : assert property (@(posedge core_clk) disable iff (reset)
+  one_request_outstanding : assert property (@(posedge core_clk) disable iff (!checks_armed)
     !(request && (lookup_pending || slice_pending || access0 || access1 || access2 || access3)));
 
   // DRAIN
@@ -491,10 +503,10 @@ module mre_lookup
       end
     end
 
-    marker_report_expected : assert property (@(posedge core_clk) disable iff (reset)
+    marker_report_expected : assert property (@(posedge core_clk) disable iff (!checks_armed)
       !(drain_report[n] && markers_out[n] == '0));
 
-    marker_count_no_overflow : assert property (@(posedge core_clk) disable iff (reset)
+    marker_count_no_overflow : assert property (@(posedge core_clk) disable iff (!checks_armed)
       !(marker_take && markers_out[n] == '1));
   end
 

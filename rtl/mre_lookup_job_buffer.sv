@@ -62,11 +62,23 @@ module mre_lookup_job_buffer
     end
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset && check_arm == CHECK_ARMED;
+
   // CHECKS
-  never_overflows : assert property (@(posedge core_clk) disable iff (reset)
+  never_overflows : assert property (@(posedge core_clk) disable iff (!checks_armed)
     !(push && !pop && count == COUNT_WIDTH'(DEPTH)));
 
-  never_underflows : assert property (@(posedge core_clk) disable iff (reset)
+  never_underflows : assert property (@(posedge core_clk) disable iff (!checks_armed)
     !(pop && empty));
 
 endmodule

@@ -70,8 +70,17 @@ package mre_pkg;
   localparam int REWRITE_TAGGED_BIT = 16;
   localparam int REWRITE_PARITY_BIT = 31;
 
+  // CHECKS
+  // Assertions arm once a reset has loaded this word into a module's arming
+  // register, so a random power-up state in gate simulation does not trip them.
+  localparam logic [15:0] CHECK_ARMED = 16'hA5C3;
+
   // HEADER CONSTANTS
   localparam logic [15:0] BTAG_TPID = 16'h88A8;
   localparam logic [15:0] ITAG_TPID = 16'h88E7;
+
+  // header bits that are equal in every copy, tagged or not
+  localparam logic [HEADER_WIDTH-1:0] HEADER_FIXED_MASK = 176'hf0000000000000000000000ffb0000000000f000000;
+  localparam logic [HEADER_WIDTH-1:0] HEADER_FIXED_VALUE = 176'h3000000000000000000000088a00000000000000000;
 
 endpackage

@@ -539,10 +539,16 @@ module mre_slice
     .gated_clk (copy_clk)
   );
 
+  logic [HEADER_WIDTH-1:0] header_q;
+
   always_ff @(posedge copy_clk) begin
-    copy_header <= header;
+    header_q <= header;
     copy_handle <= read_handle;
   end
+
+  // Bits that every header shares come from constants, not from registers
+  // that start unknown.
+  assign copy_header = (header_q & ~HEADER_FIXED_MASK) | HEADER_FIXED_VALUE;
 
   // COUNTERS
   logic [31:0] copies;
@@ -673,8 +679,20 @@ module mre_slice
     ready_history <= {ready_history[0], copy_ready_q};
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
   always_ff @(posedge core_clk) begin
-    if (!reset_q) begin
+    if (reset_q) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset_q && check_arm == CHECK_ARMED;
+
+  always_ff @(posedge core_clk) begin
+    if (checks_armed) begin
       // Credits cover the job input register and the queue, so a job never arrives while both are full.
       assert (!(job_arrival && in_valid && !in_leaves));
       assert (!(access_arrival && (access_valid || response_pending)));

@@ -69,9 +69,21 @@ module mre_slice_queue
 
   assign head_job = entry_job[read_index];
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset && check_arm == CHECK_ARMED;
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed) begin
       assert (!(push && full && !pop));
       assert (!(pop && empty));
     end

@@ -60,9 +60,21 @@ module mre_station_centre
     end
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset && check_arm == CHECK_ARMED;
+
   // SINGLE ACCESS CHECK
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (checks_armed) begin
       assert (!(west_rsp_valid && east_rsp_valid));
     end
   end

@@ -54,9 +54,21 @@ module mre_station_side
     end
   end
 
+  // CHECK ARMING
+  logic [15:0] check_arm;         // read by the assertions only
+  logic        checks_armed;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      check_arm <= CHECK_ARMED;
+    end
+  end
+
+  assign checks_armed = !reset && check_arm == CHECK_ARMED;
+
   // SINGLE ACCESS CHECK
   always_ff @(posedge core_clk) begin
-    if (!reset) begin
+    if (checks_armed) begin
       assert (!(&slice_rsp_valid));
     end
   end

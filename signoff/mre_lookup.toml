@@ -25,6 +25,13 @@ load_ff = 5.0
 [[macro]]
 name = "fakeram_256x64"
 
+# The top's bench also holds the other partition's memories.
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,10 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The top's bench also holds the other partition's memories.
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -189,7 +189,49 @@ proc load_stage {stage} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# PORT NET NAMES
+# Buffering at a port can leave the port's name on an inner net, and scan
+# stitching leaves the driver of a port's old constant on a net with no load.
+# write_verilog would join such a net to the port, so leftover buffer, inverter
+# and tie drivers go, and each port's net takes the port's name.
+proc tidy_port_nets {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      if {[llength [$net getBTerms]] > 0} continue
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 1} continue
+      set iterm [lindex $iterms 0]
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      set inner "${name}_inner"
+      set count 0
+      while {[$block findNet $inner] ne "NULL"} {
+        set inner "${name}_inner[incr count]"
+      }
+      $other rename $inner
+    }
+    $net rename $name
+  }
+}
+
 proc save_stage {stage} {
+  tidy_port_nets
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
 }

@@ -1,0 +1,3 @@
+# file: mre_lookup.sv
+# The job buffer's reservation count loses its reset.
+/^      reserved <= '0;$/d
