@@ -205,8 +205,14 @@ module mre_copy_buffer
   logic        checks_armed;
 
   always_ff @(posedge core_clk) begin
-    if (reset) begin
-      check_arm <= CHECK_ARMED;
+    if (check_arm != CHECK_ARMED) begin
+      if (!reset) begin
+        check_arm <= '0;
+      end else if (check_arm == CHECK_RESET_EDGES) begin
+        check_arm <= CHECK_ARMED;
+      end else begin
+        check_arm <= check_arm + 16'd1;
+      end
     end
   end
 

@@ -109,8 +109,14 @@ module mre_hub_core (
   logic        checks_armed;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      check_arm <= mre_pkg::CHECK_ARMED;
+    if (check_arm != mre_pkg::CHECK_ARMED) begin
+      if (!core_reset) begin
+        check_arm <= '0;
+      end else if (check_arm == mre_pkg::CHECK_RESET_EDGES) begin
+        check_arm <= mre_pkg::CHECK_ARMED;
+      end else begin
+        check_arm <= check_arm + 16'd1;
+      end
     end
   end
 

@@ -71,9 +71,11 @@ package mre_pkg;
   localparam int REWRITE_PARITY_BIT = 31;
 
   // CHECKS
-  // Assertions arm once a reset has loaded this word into a module's arming
-  // register, so a random power-up state in gate simulation does not trip them.
+  // A module's assertions arm once its reset has been high for six edges in a
+  // row. A random power-up state of the reset pipeline fakes that only by rare
+  // chance, so gate simulation from random starts does not trip them.
   localparam logic [15:0] CHECK_ARMED = 16'hA5C3;
+  localparam logic [15:0] CHECK_RESET_EDGES = 16'd5;
 
   // HEADER CONSTANTS
   localparam logic [15:0] BTAG_TPID = 16'h88A8;
