@@ -265,6 +265,7 @@ module mre_lookup
       .WAY (w)
     ) u_way (
       .core_clk      (core_clk),
+      .scan_en       (scan_en),
       .lookup_key    (desc[KEY_WIDTH-1:0]),
       .lookup        (item0 & !marker0),
       .access        (access0 && request_hash && request_way == 3'(w)),
@@ -273,7 +274,8 @@ module mre_lookup
       .clear         (clearing),
       .clear_bucket  (clear_bucket),
       .write_data    (word1),
-      .compare_key   (key2),
+      .stage1_key    (word1[KEY_WIDTH-1:0]),
+      .stage1_lookup (item1 & !marker1),
       .compare       (item2 & !marker2),
       .read_data     (way_read_data[w]),
       .hit           (way_hit[w]),

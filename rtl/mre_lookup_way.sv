@@ -5,6 +5,7 @@ module mre_lookup_way
   parameter int WAY = 0
 ) (
   input  logic                   core_clk,
+  input  logic                   scan_en,
   input  logic [KEY_WIDTH-1:0]   lookup_key,      // stage 0
   input  logic                   lookup,          // stage 0 holds a descriptor
   input  logic                   access,          // stage 0 holds a table access to this way
@@ -13,7 +14,8 @@ module mre_lookup_way
   input  logic                   clear,
   input  logic [7:0]             clear_bucket,
   input  logic [63:0]            write_data,      // stage 1
-  input  logic [KEY_WIDTH-1:0]   compare_key,     // stage 2
+  input  logic [KEY_WIDTH-1:0]   stage1_key,      // stage 1
+  input  logic                   stage1_lookup,   // stage 1 holds a descriptor
   input  logic                   compare,         // stage 2 holds a descriptor
   output logic [63:0]            read_data,       // stage 2, valid only after a read
   output logic                   hit,             // stage 3
@@ -71,6 +73,23 @@ module mre_lookup_way
     .write_data (write_data),
     .read_data  (read_data)
   );
+
+  // COMPARE KEY
+  // Each way keeps its own copy of the key beside its compare, because one
+  // register driving all eight across the lookup missed setup once routed.
+  logic                 key_clk;
+  logic [KEY_WIDTH-1:0] compare_key;
+
+  mre_clock_gate u_key_gate (
+    .clk       (core_clk),
+    .enable    (stage1_lookup),
+    .scan_en   (scan_en),
+    .gated_clk (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    compare_key <= stage1_key;
+  end
 
   // COMPARE
   // Hit and parity are qualified here so that a bank left idle, whose output is unknown, reads as neither.
