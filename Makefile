@@ -32,6 +32,13 @@ include flow/top.mk
 include flow/checks.mk
 include flow/sims.mk
 
+# SIGN-OFF
+# Every level to GDS, then the sign-off command on every level and the
+# project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: build/mre_slice/6_final.gds build/mre_lookup/6_final.gds build/mre_top/6_final.gds
+	bash scripts/signoff_all.sh
+
 # CONTINUOUS INTEGRATION
 test ci:
 	bash scripts/ci.sh

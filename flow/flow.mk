@@ -11,6 +11,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SDC_FUNC_mre_slice ?= constraints/mre_slice.func.sdc
 SDC_FUNC_mre_lookup ?= constraints/mre_lookup.func.sdc
 SDC_FUNC_mre_top ?= constraints/mre_top.func.sdc
+SDC_SHIFT_mre_slice ?= constraints/mre_slice.shift.sdc
+SDC_SHIFT_mre_lookup ?= constraints/mre_lookup.shift.sdc
 
 # Every partition has this height. At the measured sizes it gives the strip
 # about 5:1 (see the Floorplan section of the specification).
@@ -53,11 +55,47 @@ $(call stamp,$(1)): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# CLOCK TREE AND ROUTING
+# Every level builds its tree to one latency at its port registers, in ps
+# at SS, with delay buffers at its clock root. Leaf nets more than
+# LEAF_TOLERANCE early on the mean get a buffer. Each SRAM's clock leads the
+# registers that drive it by SRAM_ADVANCE at FF. Hold is repaired to a
+# margin for the few picoseconds that flat timing loses against a partition
+# alone.
+PORT_LATENCY := 300
+LEAF_TOLERANCE := 15
+SRAM_ADVANCE := 42
+HOLD_MARGIN := 8
+
+# The slice's rewrite bank stands in the middle of its south half and cuts
+# every horizontal track on M2 to M4 there, so nets across it are led round
+# its north end. The lookup's row of banks routes round without help.
+MACRO_DETOURS_mre_slice := 1
+MACRO_DETOURS_mre_lookup := 0
+clock_env = PORT_LATENCY=$(PORT_LATENCY) LEAF_TOLERANCE=$(LEAF_TOLERANCE) SRAM_ADVANCE=$(SRAM_ADVANCE) \
+  HOLD_MARGIN=$(HOLD_MARGIN) MACRO_DETOURS=$(MACRO_DETOURS_$(1))
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map, as the stock
+# final stage does. Its technology file names the LEFs relative to the DEF's
+# folder, so it is written there.
+stream_gds = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(1)) && \
+  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+    -rd in_files="$(foreach vt,$(call vt_list,$(1)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)" \
+    -rd seal_file="" -rd out_file=build/$(1)/6_final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/6_final.gds.log 2>&1 \
+  || { tail -n 30 build/$(1)/6_final.gds.log; exit 1; }
+
 define partition_rules
 $(eval $(call stamp_rule,$(1)-synth,flow/$(1)/config.mk $(RTL_FILES) $(SDC_FUNC_$(1))))
 $(eval $(call stamp_rule,$(1)-floorplan,$(SDC_FUNC_$(1)) flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/$(1)_macros.tcl flow/flow.mk))
 $(eval $(call stamp_rule,$(1)-pdn,flow/scripts/pdn.tcl))
 $(eval $(call stamp_rule,$(1)-place,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl))
+$(eval $(call stamp_rule,$(1)-cts,flow/scripts/corners.tcl flow/scripts/clock_arrivals.tcl flow/scripts/stage_report.tcl flow/scripts/cts.tcl))
+$(eval $(call stamp_rule,$(1)-route,flow/scripts/route.tcl))
+$(eval $(call stamp_rule,$(1)-final,flow/scripts/final.tcl flow/scripts/shift_report.tcl $(SDC_SHIFT_$(1))))
 
 build/$(1)/1_synth.v: $(call stamp,$(1)-synth)
 	mkdir -p build/$(1)
@@ -78,6 +116,25 @@ build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb $(call stamp,$(1)-pdn)
 build/$(1)/4_place.odb: build/$(1)/3_pdn.odb $(call stamp,$(1)-place)
 	$(call run_stage,$(1),place,4_place)
 
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb $(call stamp,$(1)-cts)
+	$(call run_stage,$(1),cts,5_cts,$(call clock_env,$(1)))
+
+build/$(1)/5_grt.odb: build/$(1)/5_cts.odb $(call stamp,$(1)-route)
+	$(call run_stage,$(1),route,5_grt,ROUTE_STAGE=5_grt HOLD_MARGIN=$(HOLD_MARGIN))
+
+build/$(1)/6_route.odb: build/$(1)/5_grt.odb $(call stamp,$(1)-route)
+	$(call run_stage,$(1),route,6_route,ROUTE_STAGE=6_route)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_route.odb $(call stamp,$(1)-final)
+	$(call run_stage,$(1),final,6_final)
+	$(call run_stage,$(1),shift_report,6_final.shift,SDC_FILE=$(SDC_SHIFT_$(1)))
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def
+	$$(call stream_gds,$(1))
+
+.PHONY: $(1)-final
+$(1)-final: build/$(1)/6_final.gds build/$(1)/6_route.png
+
 .PHONY: $(1)-place
 $(1)-place: build/$(1)/4_place.odb
 endef
@@ -93,6 +150,11 @@ build/%/4_place.png: build/%/4_place.odb flow/scripts/layout_image.py
 	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(call cell_lefs,$*)" klayout -zz \
 	  -rd def_file=build/$*/4_place.def -rd image_file=$@ \
 	  -r flow/scripts/layout_image.py
+
+build/%/6_route.png: build/%/6_final.def flow/scripts/route_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(call cell_lefs,$*)" klayout -zz \
+	  -rd def_file=build/$*/6_final.def -rd image_file=$@ \
+	  -r flow/scripts/route_image.py
 
 # FLOORPLAN CHECK
 # The placed DEF is held to the plan. The bad case flips the slice's west

@@ -36,26 +36,27 @@ build/mre_top/1_synth.v: $(call stamp,mre_top-synth)
 	  build/mre_top/orfs/results/asap7/mre_top/base/1_2_yosys.v > $@
 
 # PARTITION VIEWS
-# The timing views are written from the partition's SDC without its driving
-# cells, which write_timing_model would otherwise add to every arc.
+# The views are written from the routed partition. The timing views come
+# from the partition's SDC without its driving cells, which
+# write_timing_model would otherwise add to every arc.
 view_env = DESIGN_NAME=$(1) BUILD_DIR=build/$(1) VIEW_DIR=build/abstracts/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   SDC_FILE=build/abstracts/$(1)/$(1).views.sdc VT_LIST="$(call vt_list,$(1))" \
   MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)"
 
 define view_rules
-$(eval $(call stamp_rule,$(1)-views,$(SDC_FUNC_$(1)) flow/scripts/top_abstract.tcl flow/scripts/load.tcl))
+$(eval $(call stamp_rule,$(1)-views,$(SDC_FUNC_$(1)) flow/scripts/partition_views.tcl flow/scripts/load.tcl))
 build/abstracts/$(1)/$(1).views.sdc: $(call stamp,$(1)-views)
 	mkdir -p build/abstracts/$(1)
 	sed '/set_driving_cell/d' $(SDC_FUNC_$(1)) > $$@
 
-build/abstracts/$(1)/$(1).lef: build/$(1)/4_place.odb $(call stamp,$(1)-views)
+build/abstracts/$(1)/$(1).lef: build/$(1)/6_final.odb $(call stamp,$(1)-views)
 	mkdir -p build/abstracts/$(1)
-	$(call view_env,$(1)) VIEW=lef $(OPENROAD) flow/scripts/top_abstract.tcl > build/abstracts/$(1)/lef.log 2>&1 \
+	$(call view_env,$(1)) VIEW=lef $(OPENROAD) flow/scripts/partition_views.tcl > build/abstracts/$(1)/lef.log 2>&1 \
 	  || { tail -n 30 build/abstracts/$(1)/lef.log; exit 1; }
 
 $(foreach c,$(VIEW_CORNERS),build/abstracts/$(1)/$(1)_$(c).lib): build/abstracts/$(1)/$(1)_%.lib: \
-  build/$(1)/4_place.odb build/abstracts/$(1)/$(1).views.sdc
-	$(call view_env,$(1)) VIEW=timing CORNER=$$* $(OPENROAD) flow/scripts/top_abstract.tcl \
+  build/$(1)/6_final.odb build/abstracts/$(1)/$(1).views.sdc
+	$(call view_env,$(1)) VIEW=timing CORNER=$$* $(OPENROAD) flow/scripts/partition_views.tcl \
 	  > build/abstracts/$(1)/$$*.log 2>&1 || { tail -n 30 build/abstracts/$(1)/$$*.log; exit 1; }
 
 .PHONY: $(1)-views

@@ -27,11 +27,13 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "mre_slice"
 lef = "build/abstracts/mre_slice/mre_slice.lef"
+gds = "build/mre_slice/6_final.gds"
 lib = { slow = "build/abstracts/mre_slice/mre_slice_SS.lib", typical = "build/abstracts/mre_slice/mre_slice_TT.lib", fast = "build/abstracts/mre_slice/mre_slice_FF.lib" }
 
 [[macro]]
 name = "mre_lookup"
 lef = "build/abstracts/mre_lookup/mre_lookup.lef"
+gds = "build/mre_lookup/6_final.gds"
 lib = { slow = "build/abstracts/mre_lookup/mre_lookup_SS.lib", typical = "build/abstracts/mre_lookup/mre_lookup_TT.lib", fast = "build/abstracts/mre_lookup/mre_lookup_FF.lib" }
 
 [[inserted]]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/4_place.odb
+read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 set view_dir $::env(VIEW_DIR)
 
@@ -14,12 +14,13 @@ if {$::env(VIEW) eq "lef"} {
 
 # TIMING VIEW
 # One corner is loaded per session, so each view gets its own corner's
-# clock-to-output. The partition has no clock tree yet: its clock-to-output
-# and setup arcs assume an ideal clock, and its clock tree path arcs hold
-# the delay of the unbuffered clock net, which the top must not propagate.
+# clock-to-output. The clock is propagated through the routed tree and the
+# parasitics are extracted, so every arc carries the real insertion delay.
 # scan_en is freed so that the view also carries the scan arcs of shift mode.
+set ::clock_tree_built 1
 read_constraints
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
