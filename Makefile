@@ -29,6 +29,7 @@ mutants:
 
 include flow/flow.mk
 include flow/top.mk
+include flow/top_backend.mk
 include flow/checks.mk
 include flow/sims.mk
 

@@ -48,7 +48,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=slice_stall",
+      "+test=sparse",
+      "+test=fab_reset",
+      "+test=clear",
+      "+test=core_reset",
+      "+test=parity",
+      "+test=update",
+      "+test=starve"
     ]
   },
   "spec": "doc/specification.rst",

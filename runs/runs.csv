@@ -9,3 +9,11 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-21-top-1,mre_top,placement,-227.9,-4906.5,,,,,top-placement.rst
 2026-12-21-top-2,mre_top,placement,-14.0,-25.1,,,,,top-placement.rst
 2026-12-21-top-3,mre_top,placement,105.6,0.0,45.0,,,2270.0,top-placement.rst
+2026-12-22-slice-cts,mre_slice,clock tree,9.1,0.0,8.0,,,1730.3,partition-back-end.rst
+2026-12-22-slice-grt,mre_slice,global route,-1.4,-1.4,-24.6,0,,1749.8,partition-back-end.rst
+2026-12-22-slice-route,mre_slice,detailed route (stopped),,,,0,443,1749.8,partition-back-end.rst
+2026-12-22-slice-fp2,mre_slice,global route,55.1,0.0,,60 markers,,,slice-floorplan-variants.rst
+2026-12-22-slice-fp3,mre_slice,power grid (failed),,,,,,,slice-floorplan-variants.rst
+2026-12-22-lookup-cts,mre_lookup,clock tree,9.5,0.0,8.0,,,,partition-back-end.rst
+2026-12-22-lookup-grt,mre_lookup,global route,-57.1,-97.7,7.9,0,,,partition-back-end.rst
+2026-12-22-lookup-final,mre_lookup,GDS,-104.1,-385.3,-2.2,0,1,1379.6,partition-back-end.rst

@@ -1,0 +1,299 @@
+# Setup is timed at SS and hold at SS and FF in one session. The loader
+# names only the SS views, so each view it reads is also read at FF. The
+# SRAMs have a typical view only, which serves both corners.
+define_corners SS FF
+rename read_liberty read_liberty_at_corner
+proc read_liberty {file} {
+  read_liberty_at_corner -corner SS $file
+  read_liberty_at_corner -corner FF [regsub {_SS([_.])} $file {_FF\1}]
+}
+source [file join [file dirname [info script]] top_load.tcl]
+rename read_liberty {}
+rename read_liberty_at_corner read_liberty
+
+# CLOCK ARRIVALS
+# Early and late arrivals carry the SDC's 5% derate either way, so the
+# nominal arrival is their mean.
+proc rising_arrivals {pin corner} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ core_clk \^} [$path tag] -> path_corner] && $path_corner eq $corner} {
+        dict set found $side [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {[dict size $found] != 2} {
+    error "no core_clk arrival at $pin at $corner"
+  }
+  return [list [expr {([dict get $found min] + [dict get $found max]) / 2}] [dict get $found min] [dict get $found max]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc partitions {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $found]
+}
+
+# A tap is the pin that the H-tree's last buffer feeds: a partition's clock
+# pin, or the first cell of the top's own tree.
+proc tap_pins {} {
+  set pins {}
+  foreach inst [partitions] {
+    dict set pins [$inst getName] [iterm_name [$inst findITerm core_clk]]
+  }
+  set top_net [$::block findNet clk_tap_top]
+  if {$top_net eq "NULL"} {
+    error "the H-tree has no net clk_tap_top"
+  }
+  foreach iterm [$top_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set pins top [iterm_name $iterm]
+      break
+    }
+  }
+  return $pins
+}
+
+proc tap_arrivals {corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {name pin} [tap_pins] {
+    dict set arrivals $name [rising_arrivals $pin $corner]
+  }
+  return $arrivals
+}
+
+proc write_skew_report {file title} {
+  set arrivals [tap_arrivals SS]
+  set nominal [lmap {name value} $arrivals {lindex $value 0}]
+  set early [lmap {name value} $arrivals {lindex $value 1}]
+  set late [lmap {name value} $arrivals {lindex $value 2}]
+  set skew [expr {[tcl::mathfunc::max {*}$nominal] - [tcl::mathfunc::min {*}$nominal]}]
+  set derated [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
+  set report [open $file w]
+  puts $report "H-tree tap arrivals of core_clk at SS, $title"
+  puts $report ""
+  puts $report [format "%-9s %-40s %8s %8s %8s" tap pin nominal early late]
+  dict for {name pin} [tap_pins] {
+    lassign [dict get $arrivals $name] mid first last
+    puts $report [format "%-9s %-40s %8.1f %8.1f %8.1f" $name $pin $mid $first $last]
+  }
+  puts $report ""
+  puts $report [format "tap skew nominal %.1f ps (limit 20, design 10)" $skew]
+  puts $report [format "tap skew derated %.1f ps (latest late against earliest early)" $derated]
+  puts $report [format "root to tap nominal, latest %.1f ps (budget 210)" [tcl::mathfunc::max {*}$nominal]]
+  close $report
+  puts [format "H-tree: tap skew %.1f ps nominal, %.1f ps derated" $skew $derated]
+  return [list $skew $derated]
+}
+
+# PORT REGISTERS
+# The top's registers that face a partition pin, found through buffers and
+# gates on either side: the stations, the copy buffers' inputs and the
+# hub's core side.
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {} {
+  set found {}
+  foreach partition [partitions] {
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set frontier [list [list $net [$iterm isOutputSignal]]]
+      for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach item $frontier {
+          lassign $item net downstream
+          foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[[$inst getMaster] isBlock] || [$other isOutputSignal] == $downstream} {
+              continue
+            }
+            if {[is_register $inst]} {
+              dict set found [$inst getName] 1
+              continue
+            }
+            foreach pin [$inst getITerms] {
+              if {[$pin isOutputSignal] == $downstream && [$pin getNet] ne "NULL" &&
+                  [[$pin getNet] getSigType] eq "SIGNAL"} {
+                lappend next [list [$pin getNet] $downstream]
+              }
+            }
+          }
+        }
+        set frontier $next
+      }
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+# Latency of the top's core registers from the top tap, nominal at SS.
+proc register_latencies {registers} {
+  sta::worst_slack_cmd max
+  set tap [lindex [dict get [tap_arrivals SS] top] 0]
+  set latencies {}
+  foreach name $registers {
+    set inst [$::block findInst $name]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    if {[catch {rising_arrivals [iterm_name $clock] SS} arrival]} {
+      continue
+    }
+    lappend latencies [expr {[lindex $arrival 0] - $tap}]
+  }
+  return $latencies
+}
+
+proc summary {values} {
+  set count [llength $values]
+  if {$count == 0} {
+    return [list 0 0 0 0]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+  return [list $count $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# STAGE REPORT
+# Hold buffers are the cells that repair_timing -hold names hold*; their
+# area is compared with the top's own cell area and with that of all
+# levels, partitions counted by their views' cell area.
+proc cell_areas {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set top 0.0
+  set hold 0.0
+  set holds 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set top [expr {$top + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+      incr holds
+    }
+  }
+  return [list $top $hold $holds]
+}
+
+proc report_stage {stage} {
+  set report [open $::build_dir/$stage.rpt w]
+  puts $report "$stage"
+  puts $report ""
+  puts $report [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $report [format "%-6s %10.1f %10.1f %10.1f %10.1f" $corner {*}$values]
+    puts [format "Timing %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $stage $corner {*}$values]
+  }
+  lassign [cell_areas] top hold holds
+  puts $report ""
+  puts $report [format "top cell area %.1f um2, hold buffers %d cells, %.1f um2 (%.2f%% of the top's cells)" \
+    $top $holds $hold [expr {100.0 * $hold / $top}]]
+  puts [format "Hold buffers %s: %d cells, %.1f um2, %.2f%% of the top's cell area" $stage $holds $hold [expr {100.0 * $hold / $top}]]
+  if {[$::block findNet clk_tap_top] ne "NULL"} {
+    lassign [write_skew_report $::build_dir/$stage.htree_skew.rpt $stage] skew derated
+    puts $report [format "tap skew %.1f ps nominal, %.1f ps derated" $skew $derated]
+    lassign [summary [register_latencies [port_registers]]] count mean low high
+    puts $report [format "top port registers: %d, latency from the top tap %.1f ps mean, %.1f to %.1f" $count $mean $low $high]
+    puts [format "Latency %s: %d top port registers at %.1f ps mean from the tap (%.1f to %.1f)" $stage $count $mean $low $high]
+  }
+  close $report
+  report_checks -path_delay max -corner SS -group_path_count 5 -sort_by_slack -digits 1 -fields {slew cap} > $::build_dir/$stage.setup.rpt
+  report_checks -path_delay min -corner FF -group_path_count 5 -sort_by_slack -digits 1 > $::build_dir/$stage.hold_ff.rpt
+  report_checks -path_delay min -corner SS -group_path_count 5 -sort_by_slack -digits 1 > $::build_dir/$stage.hold_ss.rpt
+}
+
+# H-tree wires by layer, from the global or the detailed route.
+proc report_htree_wires {stage source} {
+  set nets [list core_clk]
+  foreach net [$::block getNets] {
+    if {[regexp {^clk_(htree|tap)_} [$net getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  report_wire_length -net $nets -$source -verbose -file $::build_dir/$stage.htree_wires.rpt
+}
+
+# TAP BALANCE
+# The taps are trimmed on the routed parasitics by the threshold voltage of
+# the H-tree's buffers: every flavour has the same footprint and pins, so
+# a swap needs no new placement or routing. Each buffer in turn takes the
+# flavour that gives the least nominal tap skew at SS, for a few rounds.
+# The swaps are returned as commands.
+proc tap_skew {} {
+  set nominal [lmap {name value} [tap_arrivals SS] {lindex $value 0}]
+  return [expr {[tcl::mathfunc::max {*}$nominal] - [tcl::mathfunc::min {*}$nominal]}]
+}
+
+proc balance_taps {} {
+  set tags [lmap vt $::env(VT_LIST) {string map {VT ""} $vt}]
+  set buffers {}
+  foreach inst [$::block getInsts] {
+    if {[string match htree_* [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  set swaps {}
+  set skew [tap_skew]
+  for {set round 0} {$round < 3} {incr round} {
+    set start $skew
+    foreach buffer [lsort $buffers] {
+      set current [[[$::block findInst $buffer] getMaster] getName]
+      set base [regsub {_[A-Z]+$} $current ""]
+      set best [list $skew $current]
+      foreach tag $tags {
+        set cell ${base}_$tag
+        if {$cell eq $current} {
+          continue
+        }
+        replace_cell $buffer $cell
+        set trial [tap_skew]
+        if {$trial < [lindex $best 0] - 0.2} {
+          set best [list $trial $cell]
+        }
+        replace_cell $buffer $current
+      }
+      if {[lindex $best 1] ne $current} {
+        replace_cell $buffer [lindex $best 1]
+        dict set swaps $buffer [lindex $best 1]
+        set skew [lindex $best 0]
+      }
+    }
+    if {$start - $skew < 0.2} {
+      break
+    }
+  }
+  puts [format "Tap trim: %d buffers swapped, tap skew %.1f ps nominal" [dict size $swaps] $skew]
+  set commands {}
+  dict for {buffer cell} $swaps {
+    lappend commands [list replace_cell $buffer $cell]
+  }
+  return $commands
+}

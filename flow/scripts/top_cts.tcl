@@ -1,0 +1,227 @@
+source [file join [file dirname [info script]] top_corners.tcl]
+load_stage 4_place
+
+# Clock wires are estimated on M6, where the route stage puts the H-tree.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M6
+
+# H-TREE
+source [file join [file dirname [info script]] top_htree.tcl]
+estimate_parasitics -placement
+tune_branch lookup
+
+# TOP TREE
+# The top's tap feeds two roots: one for the registers and one for the
+# clock gates. A gate and the tree behind it take about 180 ps, so the
+# gates get a shallow tree of their own and are clocked well ahead of the
+# registers. The gates are LVT, which shortens that stage by a fifth.
+set tap_net [$block findNet clk_tap_top]
+lassign [centre_of [[$block findInst htree_tap_top] getBBox]] tap_x tap_y
+set gate_clocks {}
+set register_clocks {}
+set gated_nets {}
+foreach iterm [$tap_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] [regsub {_[RL]$} [[$inst getMaster] getName] _L]
+    lappend gate_clocks $iterm
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  } else {
+    lappend register_clocks $iterm
+  }
+}
+set register_root [clock_buffer top_clock_registers BUFx16f_ASAP7_75t_L [expr {$tap_x - 2.0}] $tap_y]
+set gate_root [clock_buffer top_clock_gates BUFx16f_ASAP7_75t_L [expr {$tap_x - 2.0}] $tap_y]
+make_clock_net clk_top_registers $register_root $register_clocks
+make_clock_net clk_top_gates $gate_root $gate_clocks
+[$register_root findITerm A] connect $tap_net
+[$gate_root findITerm A] connect $tap_net
+set tree_nets [concat clk_top_registers clk_top_gates $gated_nets fab_clk]
+puts "Top tree: [llength $gate_clocks] clock gates, [llength $register_clocks] registers on the tap"
+
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" -sink_clustering_enable -apply_ndr none
+join_fences
+legalise_in_fences
+estimate_parasitics -placement
+
+# LATENCY PADDING
+# Every leaf net of core_clk is brought up to the latency that every level
+# builds to at its port registers, counted from its tap at SS. Each round
+# puts a small buffer ahead of each leaf buffer whose registers are more
+# than half a buffer early, so the padding drives one input and adds a
+# steady 24 ps or so at SS. Where a clock gate drives registers as well as its
+# own tree, the buffer goes ahead of those registers alone.
+set latency_target $::env(PORT_LATENCY)
+set pad_cell BUFx2_ASAP7_75t_$primary_tag
+set pad_step 24.0
+
+proc leaf_latencies {} {
+  set tap [lindex [dict get [tap_arrivals SS] top] 0]
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[catch {rising_arrivals [iterm_name $clock] SS} arrival]} {
+      continue
+    }
+    dict lappend leaves [[$clock getNet] getName] [expr {[lindex $arrival 0] - $tap}]
+  }
+  return $leaves
+}
+
+proc pad_leaf {net} {
+  foreach iterm [[$::block findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [centre_of [$driver getBBox]] x y
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
+      -buffer_name clock_pad
+  } else {
+    set clocks {}
+    foreach iterm [[$::block findNet $net] getITerms] {
+      if {[is_register [$iterm getInst]]} {
+        lappend clocks [iterm_name $iterm]
+      }
+    }
+    insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $clocks] -location [list $x $y] -buffer_name clock_pad
+  }
+}
+
+set all_latencies {}
+dict for {net latencies} [leaf_latencies] {
+  lappend all_latencies {*}$latencies
+}
+lassign [summary $all_latencies] count mean low high
+puts [format "Latency padding: %d top registers at %.1f ps mean from the tap (%.1f to %.1f) after the tree" \
+  $count $mean $low $high]
+# The delay that every leaf under a root still needs is first put ahead
+# of that root, which saves most of the per-leaf buffers.
+proc root_of {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {$net in {clk_top_registers clk_top_gates}} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [[$::block findNet $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[[$driver findITerm $input] getNet] getName]
+  }
+  return ""
+}
+
+set pads 0
+proc latest_leaves {} {
+  set latest [dict create clk_top_registers -Inf clk_top_gates -Inf]
+  dict for {net latencies} [leaf_latencies] {
+    set root [root_of $net]
+    if {$root ne ""} {
+      lassign [summary $latencies] count mean
+      dict set latest $root [expr {max([dict get $latest $root], $mean)}]
+    }
+  }
+  return $latest
+}
+foreach root {clk_top_registers clk_top_gates} {
+  set driver [$block findInst [string map {clk_top top_clock} $root]]
+  lassign [centre_of [$driver getBBox]] x y
+  for {set k 0} {$k < 12} {incr k} {
+    set latest [dict get [latest_leaves] $root]
+    if {$latency_target - $latest < $pad_step} {
+      break
+    }
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$driver getName]/A] -location [list $x $y] \
+      -buffer_name clock_pad
+    incr pads
+    estimate_parasitics -placement
+  }
+  puts [format "Latency padding: %d buffers ahead of %s, latest leaf at %.1f ps" $k $root $latest]
+}
+
+for {set round 1} {$round <= 12} {incr round} {
+  set added 0
+  dict for {net latencies} [leaf_latencies] {
+    lassign [summary $latencies] count mean
+    if {$latency_target - $mean > $pad_step / 2} {
+      pad_leaf $net
+      incr added
+    }
+  }
+  puts "Latency padding: round $round added $added buffers"
+  incr pads $added
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set all_latencies {}
+dict for {net latencies} [leaf_latencies] {
+  lappend all_latencies {*}$latencies
+}
+lassign [summary $all_latencies] count mean low high
+puts [format "Latency padding: %d buffers, %d top registers at %.1f ps mean from the tap (%.1f to %.1f)" \
+  $pads $count $mean $low $high]
+
+# The top's tap now feeds the two roots of its tree, so its branch is
+# padded again to meet the slices.
+tune_branch top
+join_fences
+legalise_in_fences
+estimate_parasitics -placement
+write_skew_report $build_dir/5_cts.htree_skew.rpt "after the top tree, placement parasitics"
+
+# REPAIR
+# Port budgets follow the tree, so the SDC is read again now that the
+# tree is built. Hold is repaired at SS and FF together; the hold buffers
+# go beside the registers that they protect and join those registers'
+# fence. The inter-level paths need two or three buffers a bit, about
+# 4,000 cells, so the repair may add up to 30% of the top's instance
+# count; their area is reported against the limit.
+set ::clock_tree_built 1
+read_constraints
+if {[llength [get_ports -quiet scan_en]] > 0} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+estimate_parasitics -placement
+report_stage 5_cts.before_repair
+
+# Every output port gets a buffer of its own. The margins are wide because
+# the extracted wires of the crowded bands carry far more coupling than
+# the placement estimate.
+buffer_ports -outputs
+join_fences
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin 0 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "Hold repair stopped at the buffer limit: $message"
+}
+join_fences
+legalise_in_fences
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_top_constraints
+
+save_stage 5_cts
+estimate_parasitics -placement
+report_stage 5_cts

@@ -1,0 +1,58 @@
+# TOP LEVEL BACK END
+# Clock tree, routing, fill and the merged GDS of mre_top. The top's own
+# registers are built to the latency that every level reaches at its port
+# registers, so the levels share these settings with the partitions.
+PORT_LATENCY ?= 330
+HOLD_MARGIN ?= 8
+top_clock_env = PORT_LATENCY=$(PORT_LATENCY) HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(eval $(call stamp_rule,mre_top-cts,flow/scripts/top_load.tcl flow/scripts/top_corners.tcl flow/scripts/top_htree.tcl flow/scripts/top_cts.tcl))
+$(eval $(call stamp_rule,mre_top-route,flow/scripts/top_corners.tcl flow/scripts/top_route.tcl))
+$(eval $(call stamp_rule,mre_top-final,flow/scripts/top_corners.tcl flow/scripts/top_final.tcl))
+
+# CLOCK TREE
+# The H-tree and the top's tree are timed against the partitions' views at
+# SS and FF, so a new view rebuilds the tree.
+build/mre_top/5_cts.odb: build/mre_top/4_place.odb $(call view_libs,SS) $(call view_libs,FF) $(call stamp,mre_top-cts)
+	$(top_clock_env) $(call run_top_stage,top_cts,5_cts)
+
+# ROUTING
+build/mre_top/6_grt.odb: build/mre_top/5_cts.odb $(call stamp,mre_top-route)
+	ROUTE_STAGE=6_grt $(top_clock_env) $(call run_top_stage,top_route,6_grt)
+
+build/mre_top/6_route.odb: build/mre_top/6_grt.odb $(call stamp,mre_top-route)
+	ROUTE_STAGE=6_route $(top_clock_env) $(call run_top_stage,top_route,6_route)
+
+# FILL, PARASITICS AND FINAL TIMING
+build/mre_top/6_final.odb: build/mre_top/6_route.odb $(call stamp,mre_top-final)
+	$(call run_top_stage,top_final,6_final)
+
+build/mre_top/6_final.def build/mre_top/6_final.v build/mre_top/htree_skew.rpt: build/mre_top/6_final.odb
+
+# GDS
+# The top's DEF is streamed as the stock final stage does, with the cells'
+# GDS and each partition's own GDS merged in. The SRAMs have no GDS in the
+# platform, so their cells stay empty. KLayout takes the LEF paths of its
+# technology file relative to the DEF's folder, so the file is written
+# there.
+top_gds_inputs = $(foreach vt,$(call vt_list,mre_top),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds) \
+  $(foreach p,$(TOP_PARTITIONS),build/$(p)/6_final.gds)
+
+build/mre_top/6_final.gds: build/mre_top/6_final.def $(foreach p,$(TOP_PARTITIONS),build/$(p)/6_final.gds)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/mre_top/klayout.lyt --reference-dir build/mre_top \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,mre_top) $(abspath $(view_lefs))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mre_top -rd in_def=build/mre_top/6_final.def \
+	  -rd in_files="$(top_gds_inputs)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=build/mre_top/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/mre_top/6_final.gds.log 2>&1 \
+	  || { tail -n 30 build/mre_top/6_final.gds.log; exit 1; }
+
+# LAYOUT PICTURE
+build/mre_top/6_final.png: build/mre_top/6_final.def flow/scripts/layout_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(call cell_lefs,mre_top) $(abspath $(view_lefs))" klayout -zz \
+	  -rd def_file=build/mre_top/6_final.def -rd image_file=$@ \
+	  -r flow/scripts/layout_image.py
+
+.PHONY: mre_top-final
+mre_top-final: build/mre_top/6_final.gds build/mre_top/6_final.png

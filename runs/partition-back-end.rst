@@ -1,0 +1,52 @@
+Partition back end, first pass
+==============================
+
+These runs took ``mre_slice`` and ``mre_lookup`` from placement through the clock tree, setup and hold repair at SS and FF, global and detailed routing, and GDS, with the stage scripts in flow/scripts (``cts.tcl``, ``route.tcl``, ``final.tcl``). Figures before ``6_final`` use estimated parasitics. The ``6_final`` figures use extracted parasitics and equal those of the sign-off run on the same database.
+
+Clock tree
+----------
+
+With LVT clock buffers the tree alone reached the port registers in 271 ps (slice) and 225 ps (lookup) at SS. Both are under the plan's 300 ps, so 300 ps stayed the common target, and each partition got one or two delay buffers at its clock root. The SRAM clock pins were taken off the tree before it was built and hung back on it 42 ps ahead of their drivers at FF (design review DR-9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - port-register latency at SS, mean (range)
+     - SRAM advance at FF
+     - hold buffers
+   * - ``2026-12-22-slice-cts``
+     - 300.7 ps (290.8 to 333.9)
+     - 39.9 to 44.1 ps
+     - 1,451, 6.1% of cell area
+   * - ``2026-12-22-lookup-cts``
+     - 299.0 ps (290 to 309)
+     - 38.2 to 50.7 ps
+     - 685, 3.7%
+   * - ``2026-12-22-lookup-final``
+     - 289.0 ps (278.0 to 300.7)
+     - 28.1 to 47.0 ps
+     - 719, 3.8%
+
+After extraction five of the eight hash banks are under 40 ps of advance at FF, so the advance must be set on extracted figures, not estimates.
+
+Slice routing
+-------------
+
+The slice's rewrite bank stands in the middle of its south half and blocks every horizontal track on M2 to M4 (see the record of the floorplan variants). Global routing overflowed across it until the flow led 161 data nets round its north end (``MACRO_DETOURS``). Global routing then passed with no overflow (``2026-12-22-slice-grt``), but detailed routing fell only slowly::
+
+    violations by pass: 5060 2151 1913 1079 960 934 934 928 857 817 698 615 581 549 443
+
+It was stopped after 53 minutes at 443. The next attempt starts from a floorplan that leaves the south half open.
+
+Lookup
+------
+
+The lookup routed to one violation, an M4 spacing marker at the west edge of bank ``g_way[3]``, which two reroutes did not clear. Its final database then reached the full sign-off run (SIGNOFF FAIL)::
+
+    slack: setup -104.1 ps at SS on 18 endpoints, worst key2[21] -> g_way[6].u_way.hit
+    electrical: 26 pins over the 320 ps slew limit at SS
+
+One stage-2 key register drove all eight compares across the 185 um lookup. Every way now registers its own key (commit cbfca96). The other failures of that run came from the flow and have been fixed in the scripts: clock buffers named like their nets made the written netlist unreadable (gatesim, equiv, rtl, structure, crossings, power, ir and parasitics could not run), and the GDS rule had lost the cell LEFs (drc and lvs passed on a GDS streamed again with them). Hold at FF was -2.2 ps on one scan path in both modes.
+
+Not checked in these runs: flat timing across the hierarchy, and the slice's sign-off, since it has no routed database.
