@@ -17,3 +17,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-lookup-cts,mre_lookup,clock tree,9.5,0.0,8.0,,,,partition-back-end.rst
 2026-12-22-lookup-grt,mre_lookup,global route,-57.1,-97.7,7.9,0,,,partition-back-end.rst
 2026-12-22-lookup-final,mre_lookup,GDS,-104.1,-385.3,-2.2,0,1,1379.6,partition-back-end.rst
+2026-12-22-top-cts,mre_top,clock tree,-82.0,-361.0,-205.0,,,2629.9,top-back-end.rst
+2026-12-22-top-grt,mre_top,global route,-190.0,-2331.0,-232.0,0,,,top-back-end.rst
+2026-12-22-top-final,mre_top,GDS,-153.0,-547.0,-202.0,0,0,,top-back-end.rst
