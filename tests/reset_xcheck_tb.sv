@@ -101,10 +101,12 @@ module reset_xcheck_tb;
   always #1.25 fab_clk = ~fab_clk;
 
   // OUTPUT WATCH
-  // Outputs are sampled at the falling edge of their own clock, from the
-  // fourth rising edge after the resets are asserted, when the interface
-  // has every port closed. Each output's first and last unknown sample is
-  // reported.
+  // Outputs are sampled at the falling edge of their own clock. desc_ready,
+  // the copy valids and the AHB outputs are held from the fourth rising edge
+  // after the resets are asserted, when the interface has every port closed.
+  // copy_last and copy_error qualify a copy only while its valid is high, so
+  // they are held from the release of the resets on. Each output's first and
+  // last unknown sample is reported.
   localparam int CORE_OUTPUTS = 13;
   localparam int FAB_OUTPUTS = 2;
 
@@ -144,6 +146,7 @@ module reset_xcheck_tb;
     if (core_watch) begin
       core_samples++;
       for (int i = 0; i < CORE_OUTPUTS; i++) begin
+        if (i >= 5 && phase == "reset") continue;
         if ($isunknown(core_outputs[i])) begin
           if (core_unknown[i] == 0) begin
             $display("  unknown: %s = %b first at %0.2f ns (%s)", core_names[i], core_outputs[i], $realtime, phase);
