@@ -50,3 +50,8 @@ The lookup routed to one violation, an M4 spacing marker at the west edge of ban
 One stage-2 key register drove all eight compares across the 185 um lookup. Every way now registers its own key (commit cbfca96). The other failures of that run came from the flow and have been fixed in the scripts: clock buffers named like their nets made the written netlist unreadable (gatesim, equiv, rtl, structure, crossings, power, ir and parasitics could not run), and the GDS rule had lost the cell LEFs (drc and lvs passed on a GDS streamed again with them). Hold at FF was -2.2 ps on one scan path in both modes.
 
 Not checked in these runs: flat timing across the hierarchy, and the slice's sign-off, since it has no routed database.
+
+Current RTL
+-----------
+
+After the netlist fixes and the per-way key registers, the partitions were placed again from the current RTL: the slice at +37.8 ps with 8,651 cells (``2026-12-22-slice-4``), and the lookup at +1.4 ps with 8,294 cells (``2026-12-22-lookup-5``), whose clock tree then gave +11.5 ps at SS and +7.6 ps of hold at FF (``2026-12-22-lookup-6``). The lookup's routing was under way when this record was written.

@@ -20,3 +20,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-top-cts,mre_top,clock tree,-82.0,-361.0,-205.0,,,2629.9,top-back-end.rst
 2026-12-22-top-grt,mre_top,global route,-190.0,-2331.0,-232.0,0,,,top-back-end.rst
 2026-12-22-top-final,mre_top,GDS,-153.0,-547.0,-202.0,0,0,,top-back-end.rst
+2026-12-22-slice-4,mre_slice,placement,37.8,0.0,,,,1491.7,partition-back-end.rst
+2026-12-22-lookup-5,mre_lookup,placement,1.4,0.0,,,,,partition-back-end.rst
+2026-12-22-lookup-6,mre_lookup,clock tree,11.5,0.0,7.6,,,,partition-back-end.rst

@@ -6,7 +6,7 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band.
 
-**Status: not signed off.** Every level is placed at the specification's clock. Clock trees, routing, GDS and the full `signoff run` are the next stage, so the targets below that need them have no figure yet.
+**Status: not signed off.** Every level is placed at the specification's clock. The lookup has been routed to GDS and through a full `signoff run` (SIGNOFF FAIL), the slice's detailed routing has not converged, and the top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
@@ -15,22 +15,24 @@ The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_
 | first-copy latency | at most 15 cycles | 12 cycles | `signoff` bench, `+test=workload` |
 | full fan-out throughput | 16 cycles a descriptor | 16 | `signoff` bench, `+test=workload` |
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
-| placed setup slack at SS, `mre_slice` | within 5% of 840 ps (-42 ps) | +8.6 ps, TNS 0 | `2026-12-21-slice-3` |
-| placed setup slack at SS, `mre_lookup` | within 5% of 840 ps | +2.4 ps, TNS 0 | `2026-12-21-lookup-4` |
+| placed setup slack at SS, `mre_slice` | within 5% of 840 ps (-42 ps) | +37.8 ps, TNS 0 | `2026-12-22-slice-4` |
+| placed setup slack at SS, `mre_lookup` | within 5% of 840 ps | +1.4 ps, TNS 0 | `2026-12-22-lookup-5` |
 | placed setup slack at SS, `mre_top` | within 5% of 840 ps | +105.6 ps, TNS 0 | `2026-12-21-top-3` |
 | strip outline | about 5:1 | 477.4 x 96.9 um, 4.92:1 | `2026-12-21-top-3` |
 | slice utilization | 54% | 54% | `2026-12-21-slice-3` |
 | lookup utilization | 52% | 52.3% | `2026-12-21-lookup-4` |
 | plain top channels | at most 12 um | 4.03 um | `2026-12-21-top-3` |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | all placement runs |
-| H-tree tap skew at SS | at most 20 ps | not built yet | |
-| port-register skew across the hierarchy | at most 100 ps | not built yet | |
-| insertion delay to any clock pin | at most 595 ps | not built yet | |
+| port-register latency, partitions | 300 ps at SS within 10 ps (plan) | slice 300.7 ps (290.8 to 333.9), lookup 299.0 ps (290 to 309) after the tree; lookup 289.0 ps routed | `2026-12-22-slice-cts`, `2026-12-22-lookup-cts`, `2026-12-22-lookup-final` |
+| SRAM clock advance at FF | at least 40 ps (plan) | 39.9 to 44.1 ps (slice), 28.1 to 47.0 ps (lookup, routed) | `2026-12-22-slice-cts`, `2026-12-22-lookup-final` |
+| H-tree tap skew at SS | at most 20 ps | 28.1 ps nominal, against views of unrouted partitions | `2026-12-22-top-final` |
+| hold buffers | under 10% of cell area | slice 6.1%, lookup 3.8%; top not repaired yet | `2026-12-22-slice-cts`, `2026-12-22-lookup-final` |
+| port-register skew across the hierarchy | at most 100 ps | not measured flat yet | |
+| insertion delay to any clock pin | at most 595 ps | not measured flat yet | |
 | flat setup and hold at SS and FF | closed | not run yet | |
-| hold buffers | under 10% of cell area | not run yet | |
 | static IR drop, levels added | at most 3% per rail | not run yet | |
 
-Cell counts at synthesis against the plan's estimates: `mre_slice` 8,627 (about 20,000 planned), `mre_lookup` 7,969 (about 20,000), the top's own logic 13,580 (about 13,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. The partitions hold all their function and are still far below the estimate.
+Cell counts at synthesis of the current RTL against the plan's estimates: `mre_slice` 8,651 (about 20,000 planned), `mre_lookup` 8,294 (about 20,000), the top's own logic 13,553 (about 13,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. The partitions hold all their function and are still far below the estimate.
 
 ## Tools
 
