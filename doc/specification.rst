@@ -274,7 +274,7 @@ The partitions came out far smaller than planned, so at 88 um they would make a 
 - West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
 - The north band holds the hub (AHB slave, crossing, registers, table sequencer, reset synchronisers), the centre station above the lookup and a station above each pair of slices. The south band holds the four copy-bus retiming buffers, each under its slice and above its copy port.
 - Partition pins lie on the north edge (jobs, credits, read-back, clock, reset, scan) and on the south edge (copy bus). The lookup has all its pins on the north edge. The top's ``desc_``, ``ahb_``, clock, reset and ``scan_`` ports lie at the middle of the north edge, and each ``copy<N>_`` bus on the south edge under its slice.
-- The lookup's eight banks stand in one row along its south edge as four facing pairs (FN and N). Each pair shares an 8 um channel with the pins, address registers and compare logic of its two ways. Hashing and way select lie above the banks. A slice keeps its bitmap banks near the job pins and its rewrite bank near the copy pins, with pin edges facing the logic.
+- The lookup's eight banks stand in one row along its south edge as four facing pairs (FN and N). Each pair shares an 8 um channel with the pins, address registers and compare logic of its two ways. Hashing and way select lie above the banks. A slice keeps its bitmap banks near the job pins and its rewrite bank near the copy pins, with pin edges facing the logic. The bitmap banks stand as a facing pair with an 8 um channel in the north-east corner, 16 rows below the north edge so that the job nets can pass over their north ends. The rewrite bank stands at the west end of the south half with its pins facing east. The fakeram blocks M1 to M4 and a partition has only M5 above it, so a bank in the middle of the south half would cut every horizontal track there and split the copy logic.
 - Partitions route signals on M2 to M5. The top routes up to M7 and crosses the partitions on M6 and M7 with the H-tree and the job broadcast.
 
 Power

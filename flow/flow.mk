@@ -67,10 +67,9 @@ LEAF_TOLERANCE := 15
 SRAM_ADVANCE := 42
 HOLD_MARGIN := 8
 
-# The slice's rewrite bank stands in the middle of its south half and cuts
-# every horizontal track on M2 to M4 there, so nets across it are led round
-# its north end. The lookup's row of banks routes round without help.
-MACRO_DETOURS_mre_slice := 1
+# Nets across a bank in the middle of a partition can be led round its north
+# end. Neither floorplan needs it now: the slice's banks stand at its edges.
+MACRO_DETOURS_mre_slice := 0
 MACRO_DETOURS_mre_lookup := 0
 clock_env = PORT_LATENCY=$(PORT_LATENCY) LEAF_TOLERANCE=$(LEAF_TOLERANCE) SRAM_ADVANCE=$(SRAM_ADVANCE) \
   HOLD_MARGIN=$(HOLD_MARGIN) MACRO_DETOURS=$(MACRO_DETOURS_$(1))
@@ -157,8 +156,8 @@ build/%/6_route.png: build/%/6_final.def flow/scripts/route_image.py
 	  -r flow/scripts/route_image.py
 
 # FLOORPLAN CHECK
-# The placed DEF is held to the plan. The bad case flips the slice's west
-# bitmap bank so that its pins face the core boundary, and must be refused.
+# The placed DEF is held to the plan. The bad case flips the slice's rewrite
+# bank so that its pins face the core boundary, and must be refused.
 check_env = DESIGN_NAME=$(1) PARTITION_HEIGHT=$(PARTITION_HEIGHT) LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$(1))"
 
 .PHONY: check-floorplan check-floorplan-bad $(foreach p,$(PARTITIONS),check-floorplan-$(p))

@@ -1,1 +1,1 @@
-s/^\( *- g_bitmap\\\[0\\\]\.u_bank\.u_macro fakeram7_256x34 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/
+s/^\( *- u_rewrite\.u_macro fakeram7_256x32 + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/
