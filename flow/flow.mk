@@ -131,6 +131,14 @@ build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6
 build/$(1)/6_final.gds: build/$(1)/6_final.def
 	$$(call stream_gds,$(1))
 
+# ROUTING ECO
+# When detailed routing leaves a few markers it saves 6_route_drc and stops.
+# This reroutes the nets named in its report and writes 6_route if none is
+# left.
+.PHONY: $(1)-route-eco
+$(1)-route-eco:
+	$(call run_stage,$(1),route_eco,6_route_eco)
+
 .PHONY: $(1)-final
 $(1)-final: build/$(1)/6_final.gds build/$(1)/6_route.png
 

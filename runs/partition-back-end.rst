@@ -55,3 +55,34 @@ Current RTL
 -----------
 
 After the netlist fixes and the per-way key registers, the partitions were placed again from the current RTL: the slice at +37.8 ps with 8,651 cells (``2026-12-22-slice-4``), and the lookup at +1.4 ps with 8,294 cells (``2026-12-22-lookup-5``), whose clock tree then gave +11.5 ps at SS and +7.6 ps of hold at FF (``2026-12-22-lookup-6``). The lookup's routing was under way when this record was written.
+
+Slice routed with the edge floorplan
+------------------------------------
+
+With the rewrite bank at the west end and the bitmap pair in the north-east corner, the slice routed to no violation, and its first full sign-off run (``2026-12-22-slice-5``) failed on three checks only::
+
+    FAIL  structure    fail constant_output: 19 constant outputs not listed under [[allow]] what = "constant_output"
+    FAIL  slack        fail setup/func/SS: -0.004757 ns, u_queue.read_index[1]$_SDFFE_PP0P_/QN to g_bitmap[1].u_bank.u_macro/addr_in[2]; 2 of 5345 endpoints miss
+    ERROR record       runs/signoff.csv has no row for mre_slice
+
+Every other check passed, among them gatesim, equiv, rtl, crossings, drc, lvs, clocks, electrical, ir (0.32% against the partition's 0.5%) and mutants. The 19 constant outputs are the header bits that every copy shares, now listed under ``[[allow]]`` with that reason (structure passes). The setup miss is the queue read index again, now on its way to the bitmap bank's address; it is the next ECO. The port registers sit at 265 ps mean after extraction (247.8 to 281.1), below the 300 ps built on estimates, and the SRAM advance at FF is 43.5 to 51.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS / TNS at SS
+     - -4.8 / -9.1 ps
+   * - hold WNS at SS / FF
+     - +29.4 / +3.0 ps
+   * - hold buffers
+     - 1,341, 5.7% of cell area
+   * - cell area
+     - 1,706.1 um2, utilization 59.4% with taps and buffers
+   * - router violations
+     - 0
+   * - power at the workload
+     - 20.0 mW, of which 19.0 mW the three SRAMs at 3 mW each and their Liberty power
+   * - static IR drop
+     - 0.32% (2.27 mV)

@@ -32,6 +32,11 @@ name = "fakeram7_256x34"
 [[macro]]
 name = "fakeram7_256x32"
 
+[[allow]]
+what = "unread_input"
+names = ["tbl_req_wdata[59]", "tbl_req_wdata[60]", "tbl_req_wdata[61]", "tbl_req_wdata[62]", "tbl_req_wdata[63]"]
+reason = "the lookup writes its own parity into entry bit 59 and zero into bits 63 to 60, so these bits of a hash write are not read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
