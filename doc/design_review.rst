@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Rows whose fix is not yet built say so. Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -160,6 +160,41 @@ Findings
      - minor
      - Each is settled in the interface note.
      - ``test=tables``, ``test=parity``
+   * - DR-30
+     - The south band's height of 14.0 um does not follow from its stated derivation, which gives 11.2 um of logic and 11.34 to 12.96 um once rounded, and the north band's 6.7 um is on neither the row nor the 0.048 um grid.
+     - minor
+     - The specification now states the rule the floorplan script applies: logic area at 60% over the slice width, whole rows, and a partition row that starts on both grids.
+     - top floorplan run (``outline.txt`` of ``2026-12-21-top-3``)
+   * - DR-31
+     - The south band under ``u_lookup`` holds no logic, so the top has a 185 x 14 um area with nothing in it between the lookup and the south edge, wider than the 12 um allowed for a plain channel if it counts as one.
+     - moderate
+     - Open. The band can come down to about 10.8 um at 62% utilization, or the buffers of slices 1 and 2 can spread under the lookup.
+     - own design-targets check, to be extended to the band under the lookup
+   * - DR-32
+     - The rewrite bank (42 um) cannot lie within the south half of a 71.9 um core, and the lowered bitmap pair reaches 10.4 um into the south half, so the text did not describe a checkable placement.
+     - minor
+     - The specification gives the macro positions in core coordinates and the rewrite bank's orientation.
+     - floorplan check (``check-floorplan``), routed slice ``2026-12-22-slice-5``
+   * - DR-33
+     - The slice still drives all 176 header bits and registers them at its pins, while the copy buffer keeps 108. Sixty-eight output pins and registers per slice feed nothing at the top.
+     - moderate
+     - Open. The slice port is to carry the 108 varying bits in a fixed order, with the full header built only at the top's copy port.
+     - bench, once the port is narrowed
+   * - DR-34
+     - The top's own tree reaches copy buffers up to about 330 um from its tap, farther than any H-tree branch, within the same 300 ps target, so the top's port registers may sit well after the partitions'.
+     - moderate
+     - Measured on the first top tree: 302.9 ps mean, 287.5 to 325.0 ps, against views of unrouted partitions. The spread is wider than the planned 10 ps and is open.
+     - top clock-tree run ``2026-12-22-top-cts``, own clock-targets check
+   * - DR-35
+     - The hold-buffer share was derived against the planned 14,125 um2 of cells. Against the measured 9,300 um2 the same buffers are 3 to 6% of cell area.
+     - minor
+     - The specification restates the share against the measured area. The slice measures 5.7% inside the partition.
+     - own design-targets check, routed slice ``2026-12-22-slice-5``
+   * - DR-36
+     - A B-SA write during traffic had no stated outcome: copies built between the low and the high word's writes carry a mix of old and new words.
+     - minor
+     - The interface note states it: copies offered after the high word's data phase carry the new B-SA, earlier ones may carry the old, the new or a mix of the two halves.
+     - ``test=update`` (B-SA writes during traffic)
 
 Checked and found sound
 -----------------------

@@ -395,6 +395,8 @@ Requests that meet
      - a descriptor taken after the write's data phase ends sees the new entry, one taken before its address phase the old one, one in between either
    * - bitmap or rewrite write and descriptors
      - a descriptor taken after the write's data phase ends sees the new word; a descriptor whose job is queued in the engine may see either. After a drain that was started after the write and has completed, no job that saw the old word remains
+   * - B-SA write and copies
+     - a copy offered after the data phase of the write to ``BSA_HIGH`` ends carries the new B-SA; an earlier copy may carry the old one, the new one or a mix of the two halves
    * - bitmap read or rewrite read and traffic
      - returns the stored word; the traffic is not stalled for longer than one cycle per access
    * - counter read and traffic

@@ -1,7 +1,7 @@
 Matelica-MRE block specification
 ================================
 
-Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in a 64-port 25GbE metro provider switch. For every multicast descriptor it sends one copy to each member egress port of the descriptor's group, and gives each copy its own 22-byte backbone header. The chip carries two engines, one per ingress pipeline. The block is built in ASAP7 at 1.19 GHz as a strip between the ingress pipeline to the north and the traffic manager to the south. It holds one lookup partition (``mre_lookup``), four identical replication slices (``mre_slice``) and a thin top level (``mre_top``) with its own clock H-tree, about 113,000 cells and 20 SRAM macros in all. Ports, registers and the outcome of every conflict are given in the Matelica-MRE interface note.
+Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in a 64-port 25GbE metro provider switch. For every multicast descriptor it sends one copy to each member egress port of the descriptor's group, and gives each copy its own 22-byte backbone header. The chip carries two engines, one per ingress pipeline. The block is built in ASAP7 at 1.19 GHz as a strip between the ingress pipeline to the north and the traffic manager to the south. It holds one lookup partition (``mre_lookup``), four identical replication slices (``mre_slice``) and a thin top level (``mre_top``) with its own clock H-tree, planned at about 113,000 cells and 20 SRAM macros in all. The first synthesis came to about 56,000 cells with all the function in. Ports, registers and the outcome of every conflict are given in the Matelica-MRE interface note.
 
 Function
 --------
@@ -205,7 +205,7 @@ The skew and insertion limits are judged on derated arrivals at SS, and 5% OCV w
      - about 100 ps (45 plus 5% of the two latencies, about 1,100 ps together)
      - 100 ps
 
-Two levels share only the clock root, so about 500 ps of each port register's latency lies outside the common path, and 5% OCV then costs about 50 ps of hold on every inter-level path. Aligning the levels cannot pay for it, because every pair of levels has paths both ways. We budget two to three hold buffers a bit on the roughly 1,700 inter-level bits (about 4,000 cells, 2 to 3% of cell area), placed beside the receiving registers. These paths have ample setup slack.
+Two levels share only the clock root, so about 500 ps of each port register's latency lies outside the common path, and 5% OCV then costs about 50 ps of hold on every inter-level path. Aligning the levels cannot pay for it, because every pair of levels has paths both ways. We budget two to three hold buffers a bit on the roughly 1,700 inter-level bits (about 4,000 cells), placed beside the receiving registers. Against the measured 9,300 um2 of cells that is 3 to 6% of cell area, which leaves less for the SRAM inputs and scan paths than the planned 2 to 3% did. These paths have ample setup slack.
 
 Each SRAM is clocked ahead of the registers that drive it, by at least 40 ps at FF (about 70 ps at SS), which covers its 50 ps hold at the binding corner. The address and write-data registers sit beside the macro, so the input setup absorbs the advance.
 
@@ -268,13 +268,13 @@ The first synthesis replaced the planned areas. Flip-flops are counted at the si
      -
      - 477.4 x 96.9, 4.9:1
 
-The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band follows from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um, rounded to whole rows and the 0.048 um grid), and the north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps.
+The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band follows from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um) plus a 1.08 um halo, raised until the partition row starts on a row boundary that is also on the 0.048 um grid, which gives 14.0 um. The north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps, with the same grid rule, which gives 6.7 um.
 
 - The plan's average of 0.125 um2 a cell is too small for the top's own logic, which is mostly scan flip-flops (0.36 um2 each) in the copy buffers, stations and hub. The bands are therefore sized from the measured cell area of the first synthesis, and the strip grows taller than 98 um.
 - West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
 - The north band holds the hub (AHB slave, crossing, registers, table sequencer, reset synchronisers), the centre station above the lookup and a station above each pair of slices. The south band holds the four copy-bus retiming buffers, each under its slice and above its copy port.
 - Partition pins lie on the north edge (jobs, credits, read-back, clock, reset, scan) and on the south edge (copy bus). The lookup has all its pins on the north edge. The top's ``desc_``, ``ahb_``, clock, reset and ``scan_`` ports lie at the middle of the north edge, and each ``copy<N>_`` bus on the south edge under its slice.
-- The lookup's eight banks stand in one row along its south edge as four facing pairs (FN and N). Each pair shares an 8 um channel with the pins, address registers and compare logic of its two ways. Hashing and way select lie above the banks. A slice keeps its bitmap banks near the job pins and its rewrite bank near the copy pins, with pin edges facing the logic. The bitmap banks stand as a facing pair with an 8 um channel in the north-east corner, 16 rows below the north edge so that the job nets can pass over their north ends. The rewrite bank stands at the west end of the south half with its pins facing east. The fakeram blocks M1 to M4 and a partition has only M5 above it, so a bank in the middle of the south half would cut every horizontal track there and split the copy logic.
+- The lookup's eight banks stand in one row along its south edge as four facing pairs (FN and N). Each pair shares an 8 um channel with the pins, address registers and compare logic of its two ways. Hashing and way select lie above the banks. A slice keeps its bitmap banks near the job pins and its rewrite bank near the copy pins, with pin edges facing the logic. In the slice's 66.2 x 71.9 um core, the bitmap banks stand as a facing pair with an 8 um channel in the north-east corner (x 40.3 to 66.2 um, y 25.6 to 67.6 um, the west bank FN and the east bank N), 16 rows below the north edge so that the job nets can pass over their north ends. The rewrite bank stands at the west end (x 0 to 8.4 um, y 0 to 42 um, FN, pins facing east). The fakeram blocks M1 to M4 and a partition has only M5 above it, so a bank in the middle of the south half would cut every horizontal track there and split the copy logic.
 - Partitions route signals on M2 to M5. The top routes up to M7 and crosses the partitions on M6 and M7 with the H-tree and the job broadcast.
 
 Power

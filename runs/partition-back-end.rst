@@ -86,3 +86,17 @@ Every other check passed, among them gatesim, equiv, rtl, crossings, drc, lvs, c
      - 20.0 mW, of which 19.0 mW the three SRAMs at 3 mW each and their Liberty power
    * - static IR drop
      - 0.32% (2.27 mV)
+
+Lookup with a key register in every way
+---------------------------------------
+
+The lookup was rebuilt with the per-way compare key registers. Its clock tree gave +11.5 ps at SS (``2026-12-22-lookup-6``), and detailed routing ended with three M4 shorts against the obstructions of banks ``g_way[1]`` and ``g_way[4]`` at their west edges, one of them with VDD. The routing ECO stage rerouted the nets named in the router's report and left two. To see every other check, the database with the markers was taken through the final stage and sign-off by copying ``6_route_drc.odb`` over ``6_route.odb`` by hand (``2026-12-22-lookup-7``); that run is a diagnosis and not a result of the flow::
+
+    FAIL  slack        setup/func/SS: -0.07132 ns, request_addr[10]$_DFF_P_/QN to tbl_rsp_data[27]$_SDFF_PP0_/D; 33 of 4454 endpoints miss
+    FAIL  routing      rules/Short/M4: 3
+    FAIL  lvs          shorts: VDD to net1094 (on the GDS streamed again from the final DEF)
+    FAIL  clocks       slew/func/TT: 62.053 ps (at most 60), g_way[6].u_way.compare_key[19]; 11 of 1935 pins over
+    FAIL  electrical   slew/func/SS: 2 pins over, worst 0.3247 ns (at most 0.32)
+    FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught
+
+The key broadcast no longer limits the lookup. The worst path is now the table read-back select, 71 ps short, which a register before the select or a two-cycle read-back would remove. gatesim, equiv, rtl, crossings, power, ir and drc passed. The first decks run read a stale GDS because the stream was asked for with the final DEF marked old; it was streamed again and checked by itself.

@@ -6,7 +6,11 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band.
 
-**Status: not signed off.** Every level is placed at the specification's clock. The lookup has been routed to GDS and through a full `signoff run` (SIGNOFF FAIL), the slice's detailed routing has not converged, and the top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure.
+**Status: not signed off.** Every level is placed at the specification's clock. The slice is routed to GDS, and its full `signoff run` fails only on 4.8 ps of setup at SS on two endpoints and on the missing record row. The lookup's routing still ends with router markers, and the top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure.
+
+![mre_slice routed](doc/images/mre_slice_routed.png)
+
+The routed slice (run `2026-12-22-slice-5`): the rewrite bank at the west end of the south half, the two bitmap banks as a facing pair in the north-east corner.
 
 ## Targets and results
 
@@ -24,13 +28,15 @@ The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_
 | plain top channels | at most 12 um | 4.03 um | `2026-12-21-top-3` |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | all placement runs |
 | port-register latency, partitions | 300 ps at SS within 10 ps (plan) | slice 300.7 ps (290.8 to 333.9), lookup 299.0 ps (290 to 309) after the tree; lookup 289.0 ps routed | `2026-12-22-slice-cts`, `2026-12-22-lookup-cts`, `2026-12-22-lookup-final` |
-| SRAM clock advance at FF | at least 40 ps (plan) | 39.9 to 44.1 ps (slice), 28.1 to 47.0 ps (lookup, routed) | `2026-12-22-slice-cts`, `2026-12-22-lookup-final` |
+| SRAM clock advance at FF | at least 40 ps (plan) | 43.5 to 51.6 ps (slice, routed), 28.1 to 47.0 ps (lookup, routed) | `2026-12-22-slice-5`, `2026-12-22-lookup-final` |
 | H-tree tap skew at SS | at most 20 ps | 28.1 ps nominal, against views of unrouted partitions | `2026-12-22-top-final` |
-| hold buffers | under 10% of cell area | slice 6.1%, lookup 3.8%; top not repaired yet | `2026-12-22-slice-cts`, `2026-12-22-lookup-final` |
+| hold buffers | under 10% of cell area | slice 5.7%, lookup 3.8%; top not repaired yet | `2026-12-22-slice-5`, `2026-12-22-lookup-final` |
 | port-register skew across the hierarchy | at most 100 ps | not measured flat yet | |
 | insertion delay to any clock pin | at most 595 ps | not measured flat yet | |
 | flat setup and hold at SS and FF | closed | not run yet | |
-| static IR drop, levels added | at most 3% per rail | not run yet | |
+| routed setup and hold at SS and FF, `mre_slice` | closed | setup -4.8 ps at SS (2 endpoints), hold +3.0 ps at FF | `2026-12-22-slice-5` |
+| static IR drop, `mre_slice` | its 0.5% share | 0.32% | `2026-12-22-slice-5` |
+| static IR drop, levels added | at most 3% per rail | not run yet (the lookup and the top have no figure) | |
 
 Cell counts at synthesis of the current RTL against the plan's estimates: `mre_slice` 8,651 (about 20,000 planned), `mre_lookup` 8,294 (about 20,000), the top's own logic 13,553 (about 13,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. The partitions hold all their function and are still far below the estimate.
 
