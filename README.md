@@ -6,7 +6,7 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band.
 
-**Status: not signed off.** Every level is placed at the specification's clock. The slice is routed to GDS, and its full `signoff run` fails only on 4.8 ps of setup at SS on two endpoints and on the missing record row. The lookup's routing still ends with router markers, and the top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure.
+**Status: not signed off.** Every level is placed at the specification's clock. The slice is routed to GDS, and its full `signoff run` fails only on 4.8 ps of setup at SS on two endpoints and on the missing record row. The lookup's routing still ends with three M4 shorts at two bank edges, and its read-back select misses setup by 71 ps. The top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure.
 
 ![mre_slice routed](doc/images/mre_slice_routed.png)
 
@@ -21,6 +21,7 @@ The routed slice (run `2026-12-22-slice-5`): the rewrite bank at the west end of
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
 | placed setup slack at SS, `mre_slice` | within 5% of 840 ps (-42 ps) | +37.8 ps, TNS 0 | `2026-12-22-slice-4` |
 | placed setup slack at SS, `mre_lookup` | within 5% of 840 ps | +1.4 ps, TNS 0 | `2026-12-22-lookup-5` |
+| routed setup slack at SS, `mre_lookup` | closed | -71.3 ps on 33 endpoints (with 3 router markers) | `2026-12-22-lookup-7` |
 | placed setup slack at SS, `mre_top` | within 5% of 840 ps | +105.6 ps, TNS 0 | `2026-12-21-top-3` |
 | strip outline | about 5:1 | 477.4 x 96.9 um, 4.92:1 | `2026-12-21-top-3` |
 | slice utilization | 54% | 54% | `2026-12-21-slice-3` |
