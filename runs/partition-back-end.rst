@@ -100,3 +100,8 @@ The lookup was rebuilt with the per-way compare key registers. Its clock tree ga
     FAIL  mutants      all: 80 % (at least 85), 24 of 30 caught
 
 The key broadcast no longer limits the lookup. The worst path is now the table read-back select, 71 ps short, which a register before the select or a two-cycle read-back would remove. gatesim, equiv, rtl, crossings, power, ir and drc passed. The first decks run read a stale GDS because the stream was asked for with the final DEF marked old; it was streamed again and checked by itself.
+
+Slice timing ECO, first attempt
+-------------------------------
+
+A timing ECO on the routed slice (``2026-12-22-slice-eco1``) extracted the routed database, ran ``repair_timing -setup`` inside an incremental global route, and destroyed the wires of the changed cells' nets before detailed routing. repair_timing upsized 7 instances and could not buffer the read index (RSZ-0075, ``makeBufferedNet failed for driver u_queue.read_index[1]``). Detailed routing then stopped with ``checkConnectivity break`` on the touched nets and a crash (exit 139), so nothing was saved and the script was not kept. The next attempt follows the ECO round that the sign-off notes describe, starting from the sign-off run's SPEF, or takes the read index out of the critical path in the RTL with a duplicated index register for the bitmap address.

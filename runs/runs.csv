@@ -26,3 +26,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-slice-fp4,mre_slice,global route,0.2,0.0,2.7,0,,1704.7,slice-floorplan-variants.rst
 2026-12-22-slice-5,mre_slice,GDS and sign-off,-4.8,-9.1,3.0,0,0,1706.1,partition-back-end.rst
 2026-12-22-lookup-7,mre_lookup,GDS and sign-off (with 3 router markers),-71.3,,1.5,0,3,1570.0,partition-back-end.rst
+2026-12-22-slice-eco1,mre_slice,timing ECO (crashed in detailed route),,,,,,,partition-back-end.rst
