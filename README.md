@@ -6,7 +6,7 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band.
 
-**Status: not signed off.** Every level is placed at the specification's clock. The slice is routed to GDS, and its full `signoff run` fails only on 4.8 ps of setup at SS on two endpoints and on the missing record row. The lookup's routing still ends with three M4 shorts at two bank edges, and its read-back select misses setup by 71 ps. The top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure.
+**Status: not signed off.** Every level is placed at the specification's clock. The slice is routed to GDS, and its full `signoff run` fails only on 4.8 ps of setup at SS on two endpoints and on the missing record row. The lookup's routing still ends with three M4 shorts at two bank edges, and its read-back select misses setup by 71 ps. The top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure. RTL freeze has not been declared.
 
 ![mre_slice routed](doc/images/mre_slice_routed.png)
 
@@ -55,6 +55,11 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `make mre_slice-place`, `make mre_lookup-place` | a partition through synthesis, floorplan, power grid and placement |
 | `make mre_top-place` | the partitions' views, then the top through placement |
 | `make check-floorplan` | holds the placed partitions to the floorplan and scan plan |
+| `make mre_slice-final`, `make mre_lookup-final` | a partition through clock tree, routing, fill and GDS, with its picture |
+| `make mre_lookup-route-eco` | reroutes the nets of the few markers that detailed routing left, and writes the routed database if none is left |
+| `make build/mre_top/6_final.gds` | the top through the H-tree, its own tree, routing and the GDS merged with the partitions' |
+| `make signoff` | every level to GDS, then `signoff run` on every level and the project's own checks; hours, outside CI |
+| `make checks`, `make check-scan`, `make check-xreset` | flat timing, clock and design targets, IR sum; the scan shift and four-state reset simulations; each has a `-bad` twin that must fail |
 
 Every stage writes its database, log and reports under build/. Make rebuilds a stage when the content of its inputs changes.
 
