@@ -499,6 +499,24 @@ def place(case, key, used, ways=None):
     raise RuntimeError("no free bucket")
 
 
+def key_in_way(case, tables, way, ect=None):
+    """A new key whose bucket in way is still free."""
+    while True:
+        isid, nickname, e = new_key(case, tables.keys, ect)
+        key = (e << 44) | (nickname << 24) | isid
+        if (way, bucket_of(key, way)) not in tables.used:
+            return isid, nickname, e
+
+
+def key_in_bucket(case, tables, way, bucket):
+    """A new key that reads the given bucket of way."""
+    while True:
+        isid, nickname, ect = new_key(case, tables.keys)
+        key = (ect << 44) | (nickname << 24) | isid
+        if bucket_of(key, way) == bucket:
+            return make_descriptor(isid, nickname, ect, case.handle())
+
+
 def new_key(case, seen, ect=None):
     while True:
         isid = case.rng.getrandbits(24)
@@ -613,10 +631,12 @@ def distinct_values(case, count, width, stored):
 def check_address_lines(case, tables):
     """Distinct words at every address line of every bank, written first and then read back."""
     lines = address_lines(8)
+    entries = distinct_values(case, WAYS * len(lines), 60, (1 << 59) - 1)
     for way in range(WAYS):
-        for bucket, entry in zip(lines, distinct_values(case, len(lines), 60, (1 << 59) - 1)):
+        for bucket, entry in zip(lines, entries[way * len(lines):]):
             case.write_hash(way, bucket, entry)
             tables.used.add((way, bucket))
+    for way in range(WAYS):
         for bucket in lines:
             case.read(hash_addr(way, bucket, 0), wait=False)
             case.read(hash_addr(way, bucket, 1), wait=False)
@@ -1194,6 +1214,23 @@ def case_parity():
     case.idle_wait()
     case.read(ADDR_LOOKUP_STATUS)
     case.read_counters()
+
+    # the sticky bit outlives hash reads and writes and other register reads
+    case.read(hash_addr(way, bucket, 0))
+    case.read(hash_addr(way, bucket, 1))
+    for other in range(WAYS):
+        spare = case.rng.randrange(BUCKETS)
+        while (other, spare) in tables.used:
+            spare = case.rng.randrange(BUCKETS)
+        tables.used.add((other, spare))
+        case.write_hash(other, spare, case.rng.getrandbits(48) | (case.rng.getrandbits(10) << 48))
+        case.read(hash_addr(other, spare, other & 1), wait=False)
+    case.read(ADDR_ID, wait=False)
+    case.read(ADDR_CONTROL, wait=False)
+    case.read(ADDR_DRAIN, wait=False)
+    case.read(bitmap_addr(2, good.index), wait=False)
+    case.read_counters()
+    case.read(ADDR_LOOKUP_STATUS)
     case.write(ADDR_LOOKUP_STATUS, 0x5, wait=True)
     case.read(ADDR_LOOKUP_STATUS)
     case.write(ADDR_LOOKUP_STATUS, 0x2, wait=True)
@@ -1215,6 +1252,31 @@ def case_parity():
     case.write_hash(way, bucket, bad_hash.entry())
     case.sync()
     case.send([tables.descriptor(bad_hash)])
+    case.idle_wait()
+
+    # inverted parity in each way in turn, for the entry's own key and for a key that only shares its bucket
+    for way in range(WAYS):
+        victim = Group(200 + way, *key_in_way(case, tables, way, ect=6), [0x0101 << (way & 7)] * 4)
+        tables.load_bitmaps(victim)
+        bucket = bucket_of(victim.key, way)
+        tables.used.add((way, bucket))
+        case.write(ADDR_CONTROL, 1)
+        case.write_hash(way, bucket, victim.entry())
+        case.write(ADDR_CONTROL, 0)
+        case.sync()
+        case.send([tables.descriptor(victim), key_in_bucket(case, tables, way, bucket)])
+        case.idle_wait()
+        case.read(ADDR_PARITY_ERRORS)
+        case.read(ADDR_HITS)
+        case.write_hash(way, bucket, victim.entry())
+        case.sync()
+        case.send([tables.descriptor(victim)])
+        case.idle_wait()
+        case.read(ADDR_HITS)
+    case.write(ADDR_LOOKUP_STATUS, 0x2, wait=True)
+
+    # misses, so that the four lookup counters differ at the end
+    case.send([tables.stranger() for _ in range(7)])
     case.idle_wait()
 
     # bitmap half with inverted parity in slice 1 and 3
@@ -1242,6 +1304,8 @@ def case_parity():
         case.read(slice_base(n) + COPIES_OFFSET, bus_count=True, wait=False)
         case.read(slice_base(n) + REWRITE_PE_OFFSET, bus_count=True, wait=False)
     case.sync()
+    lookup_counts = [case.model.counters[name][0] for name in ("descriptors", "hits", "misses", "parity_errors")]
+    assert 0 not in lookup_counts and len(set(lookup_counts)) == 4, lookup_counts
     finish(case)
     return case
 
@@ -1370,6 +1434,25 @@ def case_starve():
     case.sync()
     case.send([tables.descriptor(way_pair)])
     case.idle_wait()
+
+    # drain markers among descriptors that hit in way 2, and misses
+    way_two = []
+    for i in range(8):
+        way_two.append(Group(740 + i, *key_in_way(case, tables, 2, ect=12), single_member(case)))
+        tables.load_group(way_two[-1], ways=[2])
+    case.sync()
+    case.read_counters()
+    descs = []
+    for i in range(480):
+        descs.append(tables.stranger() if i % 7 == 3 else tables.descriptor(way_two[case.rng.randrange(8)]))
+    case.send(descs)
+    for k in range(12):
+        case.cycles(1 + (k * 5) % 13)
+        case.write(ADDR_DRAIN, 0, wait=True)
+    case.idle_wait()
+    case.poll(ADDR_LOOKUP_STATUS, 0x4, 0x4)
+    case.model.drain_done = 1
+    case.read_counters()
 
     descs = [tables.descriptor(groups[case.rng.randrange(16)]) for _ in range(1400)]
     since = case.snapshot()
