@@ -68,6 +68,7 @@ module mre_lookup
   logic [11:0]                   request_addr;
   logic [ENTRY_DATA_WIDTH-1:0]   request_wdata;
   logic                          request_parity_invert;
+  logic [15:0]                   request_half_select;  // one-hot of {way, high}, for the read-back select
 
   mre_clock_gate u_request_gate (
     .clk       (core_clk),
@@ -82,6 +83,7 @@ module mre_lookup
     request_addr <= tbl_req_addr;
     request_wdata <= tbl_req_wdata[ENTRY_DATA_WIDTH-1:0];
     request_parity_invert <= tbl_req_parity_invert;
+    request_half_select <= 16'd1 << {tbl_req_addr[11:9], tbl_req_addr[0]};
   end
 
   // descriptor input register
@@ -606,15 +608,31 @@ module mre_lookup
   // descriptor's count.
   logic                          hash_response;
   logic                          register_response;
-  logic [63:0]                   hash_word;
   logic [31:0]                   hash_read_data;
   logic [31:0]                   register_read_data;
   logic                          response_clk;
 
   assign hash_response = access2 && request_hash;
   assign register_response = access3 && request_registers;
-  assign hash_word = way_read_data[request_way];
-  assign hash_read_data = request_high ? hash_word[63:32] : hash_word[31:0];
+  // The read-back select is an AND-OR under a one-hot register loaded with
+  // request_addr, so no decode of the address lies on the way from the
+  // eight banks (the routed lookup missed setup by 71.3 ps on request_addr
+  // to tbl_rsp_data through the decode, run 2026-12-22-lookup-7).
+  always_comb begin
+    hash_read_data = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      hash_read_data = hash_read_data
+                     | ({32{request_half_select[2*w]}} & way_read_data[w][31:0])
+                     | ({32{request_half_select[2*w+1]}} & way_read_data[w][63:32]);
+    end
+  end
+
+  // The select always equals the decode of the held address.
+  always_ff @(posedge core_clk) begin
+    if (checks_armed && hash_response) begin
+      assert (request_half_select == 16'd1 << {request_way, request_high});
+    end
+  end
 
   always_comb begin
     register_read_data = '0;

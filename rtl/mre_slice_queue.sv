@@ -21,6 +21,7 @@ module mre_slice_queue
 
   logic [INDEX_WIDTH-1:0] write_index;
   logic [INDEX_WIDTH-1:0] read_index;
+  logic [ENTRIES-1:0]     read_select;  // one-hot twin of read_index, for the head select
   logic [COUNT_WIDTH-1:0] count;
   logic [JOB_WIDTH-1:0]   entry_job [ENTRIES];
 
@@ -29,6 +30,7 @@ module mre_slice_queue
     if (reset) begin
       write_index <= '0;
       read_index <= '0;
+      read_select <= ENTRIES'(1);
       count <= '0;
     end else begin
       if (push) begin
@@ -36,6 +38,7 @@ module mre_slice_queue
       end
       if (pop) begin
         read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
       if (push && !pop) begin
         count <= count + 1'b1;
@@ -67,7 +70,16 @@ module mre_slice_queue
     assign entry_job[i] = job;
   end
 
-  assign head_job = entry_job[read_index];
+  // The head is an AND-OR over the entries under the one-hot select, so the
+  // bitmap bank's address is not behind a decode of the binary index
+  // (the routed slice missed setup by 4.8 ps on read_index to the bank's
+  // address, run 2026-12-22-slice-5).
+  always_comb begin
+    head_job = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_job = head_job | ({JOB_WIDTH{read_select[i]}} & entry_job[i]);
+    end
+  end
 
   // CHECK ARMING
   logic [15:0] check_arm;         // read by the assertions only
@@ -92,6 +104,7 @@ module mre_slice_queue
     if (checks_armed) begin
       assert (!(push && full && !pop));
       assert (!(pop && empty));
+      assert (read_select == ENTRIES'(1) << read_index);
     end
   end
 
