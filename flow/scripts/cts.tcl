@@ -88,10 +88,15 @@ if {$::env(MACRO_DETOURS)} {
 }
 
 # CLOCK TREE
+# Obstruction-aware clustering and no dummy loads: in the lookup a leaf
+# buffer sat west of a bank, clustered with a dummy load there, and drove
+# key registers east of it round the bank's end, at 62 ps of clock slew at
+# TT (run 2026-12-22-lookup-7).
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -obstruction_aware -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
