@@ -244,15 +244,16 @@ class Model:
             if reg == ADDR_ID:
                 return ID_VALUE, MASK32
             if reg == ADDR_CONTROL:
-                return self.parity_invert, 1
+                return self.parity_invert, MASK32
             if reg == ADDR_HUB_STATUS:
-                return 1, 1
+                return 1, MASK32
+            # Unnamed bits read as zero, and drain_done is left open while a drain may still run.
             drain = 0 if self.drain_done is None else self.drain_done
-            drain_mask = 0 if self.drain_done is None else 1
+            drain_open = 1 if self.drain_done is None else 0
             if reg == ADDR_LOOKUP_STATUS:
-                return (self.sticky_parity << 1) | (drain << 2), 3 | (drain_mask << 2)
+                return (self.sticky_parity << 1) | (drain << 2), MASK32 ^ (drain_open << 2)
             if reg == ADDR_DRAIN:
-                return drain, drain_mask
+                return drain, MASK32 ^ drain_open
             name = {ADDR_DESCRIPTORS: "descriptors", ADDR_HITS: "hits", ADDR_MISSES: "misses",
                     ADDR_PARITY_ERRORS: "parity_errors"}[reg]
             return ("range",) + tuple(self.counters[name])
@@ -269,7 +270,7 @@ class Model:
         if offset == BSA_LOW_OFFSET:
             return self.bsa[n] & MASK32, MASK32
         if offset == BSA_HIGH_OFFSET:
-            return self.bsa[n] >> 32, 0xFFFF
+            return self.bsa[n] >> 32, MASK32
         name = {COPIES_OFFSET: "copies", BITMAP_PE_OFFSET: "bitmap_pe", REWRITE_PE_OFFSET: "rewrite_pe"}[offset]
         return ("range",) + tuple(self.counters[f"{name}{n}"])
 
@@ -304,6 +305,7 @@ F_CUT = 1 << 5            # cut by a fabric reset, no result
 F_SIZE = 1 << 6           # hsize in bits [10:8]
 F_HOLD_LOW = 1 << 11      # core reset stays low until OP_CORE_RELEASE
 F_BUS_COUNT = 1 << 12     # also equal to the bench's own count of copies on the slice's bus
+F_SAME_COUNT = 1 << 13    # as many descriptors taken before the stop as at the first such wait
 
 READY_ON = 0
 READY_STALL = 1
@@ -732,6 +734,15 @@ def case_workload():
     descs = [tables.descriptor(single[case.rng.randrange(8)]) for _ in range(160)]
     first = case.add_descriptors(descs)
     case.op(OP_RATE, n=1, a=first, b=len(descs))
+
+    # walks ending on ports 1 to 15
+    ends = []
+    for k in range(4):
+        lasts = [1 + (4 * k + n) % 15 for n in range(SLICES)]
+        bitmaps = [(1 << p) | case.rng.randrange(1, 1 << p) for p in lasts]
+        ends.append(tables.group(20 + k, bitmaps, ect=ects[k % 3]))
+    case.sync()
+    case.send([tables.descriptor(ends[i % 4]) for i in range(8)])
     finish(case)
     return case
 
@@ -781,6 +792,18 @@ def case_backpressure():
         case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(45)])
         case.cycles(150)
         case.op(OP_BLOCK_WAIT, a=40)
+        case.ready(1 << n, READY_ON)
+        case.idle_wait()
+
+    # The slices and their credits are alike, so the same stall on each bus in turn must stop the engine
+    # after the same number of descriptors.
+    even = tables.group(230, [0x0200] * SLICES, ect=3)
+    case.sync()
+    for n in range(SLICES):
+        case.ready(1 << n, READY_STALL)
+        case.send([tables.descriptor(even) for _ in range(45)])
+        case.cycles(150)
+        case.op(OP_BLOCK_WAIT, F_SAME_COUNT, a=40)
         case.ready(1 << n, READY_ON)
         case.idle_wait()
     finish(case)
@@ -1169,7 +1192,8 @@ def case_core_reset():
     case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(40)])
     case.idle_wait()
 
-    # pulse shorter than one cycle in mid-traffic
+    # pulse shorter than one cycle in mid-traffic, after a lookup register read
+    case.read(ADDR_LOOKUP_STATUS)
     case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(100)])
     case.cycles(50)
     case.op(OP_CORE_RESET, a=300)
@@ -1247,6 +1271,13 @@ def case_parity():
     if sharer is not None:
         case.send([sharer])
         case.idle_wait()
+        case.read(ADDR_LOOKUP_STATUS)
+
+    # a new error right after the clear
+    case.write(ADDR_LOOKUP_STATUS, 0x2, wait=True)
+    case.send([tables.descriptor(bad_hash)])
+    case.idle_wait()
+    case.read(ADDR_LOOKUP_STATUS)
 
     # repair the hash entry
     case.write_hash(way, bucket, bad_hash.entry())

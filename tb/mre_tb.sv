@@ -37,6 +37,7 @@ module mre_tb;
   localparam int F_SIZE = 6;
   localparam int F_HOLD_LOW = 11;
   localparam int F_BUS_COUNT = 12;
+  localparam int F_SAME_COUNT = 13;
 
   localparam int READY_ON = 0;
   localparam int READY_STALL = 1;
@@ -217,6 +218,7 @@ module mre_tb;
   logic [1:0] hash_choice [MAX_DESCS];
 
   bit drv_active = 0;
+  int drv_first = 0;
   int drv_cur = 0;
   int drv_end = 0;
   int unsigned drv_gap = 0;
@@ -241,6 +243,7 @@ module mre_tb;
   int bus_copies [4];
   int bus_error_copies [4];
   int drain_taken = 0;  // descriptors taken before the address phase of the last DRAIN write
+  int stall_taken = -1;  // descriptors of a burst taken before a stalled bus stopped the engine
   int outcome_count [4];  // update-window resolutions: none, old, new, either
   longint copies_seen = 0;
 
@@ -774,6 +777,7 @@ module mre_tb;
       mark_addr_time = -1.0;
       mark_end_time = -1.0;
     end
+    drv_first = first;
     drv_cur = first;
     drv_end = first + count;
     drv_gap = gap;
@@ -914,6 +918,13 @@ module mre_tb;
             @(posedge core_clk);
           if (blocked_cycles < int'(a))
             fail($sformatf("descriptors still taken %0d cycles after the stall began: no full job queue", cyc - start));
+          if (flags[F_SAME_COUNT]) begin
+            if (stall_taken < 0)
+              stall_taken = drv_cur - drv_first;
+            else if (drv_cur - drv_first != stall_taken)
+              fail($sformatf("%0d descriptors taken before the engine stopped, %0d in the first such stall",
+                             drv_cur - drv_first, stall_taken));
+          end
         end
         OP_CORE_RESET: begin
           if (c != 0) begin
