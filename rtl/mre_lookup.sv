@@ -614,18 +614,30 @@ module mre_lookup
 
   assign hash_response = access2 && request_hash;
   assign register_response = access3 && request_registers;
+
   // The read-back select is an AND-OR under a one-hot register loaded with
   // request_addr, so no decode of the address lies on the way from the
   // eight banks (the routed lookup missed setup by 71.3 ps on request_addr
-  // to tbl_rsp_data through the decode, run 2026-12-22-lookup-7).
-  always_comb begin
-    hash_read_data = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      hash_read_data = hash_read_data
-                     | ({32{request_half_select[2*w]}} & way_read_data[w][31:0])
-                     | ({32{request_half_select[2*w+1]}} & way_read_data[w][63:32]);
-    end
+  // to tbl_rsp_data through the decode, run 2026-12-22-lookup-7). Each way's
+  // term and the OR of neighbouring ways are kept nets, so that synthesis
+  // does not pair the words of distant banks and send them across the
+  // partition (global routing overflowed across banks 4 and 5 without them).
+  (* keep *) logic [WAYS-1:0][31:0]   way_read_back;
+  (* keep *) logic [WAYS/2-1:0][31:0] pair_read_back;
+  (* keep *) logic [1:0][31:0]        half_read_back;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_read_back
+    assign way_read_back[w] = ({32{request_half_select[2*w]}} & way_read_data[w][31:0])
+                            | ({32{request_half_select[2*w+1]}} & way_read_data[w][63:32]);
   end
+
+  for (genvar p = 0; p < WAYS / 2; p++) begin : g_pair_read_back
+    assign pair_read_back[p] = way_read_back[2*p] | way_read_back[2*p+1];
+  end
+
+  assign half_read_back[0] = pair_read_back[0] | pair_read_back[1];
+  assign half_read_back[1] = pair_read_back[2] | pair_read_back[3];
+  assign hash_read_data = half_read_back[0] | half_read_back[1];
 
   // The select always equals the decode of the held address.
   always_ff @(posedge core_clk) begin
