@@ -290,8 +290,6 @@ module mre_lookup
   logic                          lookup3;
   logic                          any_hit;
   logic                          any_parity_error;
-  logic [WAYS-1:0]               lower_hit;
-  logic [WAYS-1:0]               first_hit;
   logic [GROUP_WIDTH-1:0]        hit_group;
   logic                          found;
   logic                          drop;
@@ -302,18 +300,33 @@ module mre_lookup
   assign any_hit = |way_hit;
   assign any_parity_error = |way_parity_error;
 
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      lower_hit[w] = |(way_hit & WAYS'((1 << w) - 1));
-    end
+  // The lowest hitting way gives the group, chosen between neighbouring
+  // ways first. The pair and half choices are kept nets, so that synthesis
+  // does not join the groups of distant banks and send them across the
+  // partition (way 1's group reached the select beside bank 3, and the
+  // routed lookup missed setup by 74.1 ps on it, run 2026-12-22-lookup-9).
+  (* keep *) logic [WAYS/2-1:0]                  pair_hit;
+  (* keep *) logic [WAYS/2-1:0][GROUP_WIDTH-1:0] pair_group;
+  (* keep *) logic [1:0]                         half_hit;
+  (* keep *) logic [1:0][GROUP_WIDTH-1:0]        half_group;
+
+  for (genvar p = 0; p < WAYS / 2; p++) begin : g_pair_select
+    assign pair_hit[p] = way_hit[2*p] | way_hit[2*p+1];
+    assign pair_group[p] = way_hit[2*p] ? way_group[2*p] : way_group[2*p+1];
   end
 
-  assign first_hit = way_hit & ~lower_hit;
+  for (genvar h = 0; h < 2; h++) begin : g_half_select
+    assign half_hit[h] = pair_hit[2*h] | pair_hit[2*h+1];
+    assign half_group[h] = pair_hit[2*h] ? pair_group[2*h] : pair_group[2*h+1];
+  end
 
   always_comb begin
-    hit_group = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      hit_group = hit_group | ({GROUP_WIDTH{first_hit[w]}} & way_group[w]);
+    if (half_hit[0]) begin
+      hit_group = half_group[0];
+    end else if (half_hit[1]) begin
+      hit_group = half_group[1];
+    end else begin
+      hit_group = '0;
     end
   end
 
