@@ -65,7 +65,7 @@ endef
 PORT_LATENCY := 300
 LEAF_TOLERANCE := 15
 SRAM_ADVANCE := 42
-HOLD_MARGIN := 8
+HOLD_MARGIN := 12
 
 # Nets across a bank in the middle of a partition can be led round its north
 # end. Neither floorplan needs it now: the slice's banks stand at its edges.

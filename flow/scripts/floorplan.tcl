@@ -62,6 +62,17 @@ check_macros
 
 # ROWS AND TAPS
 cut_rows -endcap_master TAPCELL_ASAP7_75t_$primary_tag -halo_width_x 1.0 -halo_width_y 1.08
+if {[info exists rowless_regions]} {
+  foreach region $rowless_regions {
+    lassign [lmap coordinate $region {expr {round($coordinate * $dbu)}}] left bottom right top
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+        odb::dbRow_destroy $row
+      }
+    }
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_tag -endcap_master TAPCELL_ASAP7_75t_$primary_tag
 
 save_stage 2_floorplan

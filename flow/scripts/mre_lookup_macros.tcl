@@ -21,6 +21,18 @@ for {set pair 0} {$pair < 4} {incr pair} {
     -location "[expr {$x + $bank_width + $channel}] $core_bottom" -orientation R0
 }
 
+# BACK GAPS
+# Logic between two banks that stand back to back reaches neither bank's
+# pins without crossing a bank, where M2 to M4 are blocked. The placer put
+# read-back gates of way 4 there, and global routing overflowed across
+# bank 4, so the gaps keep no rows.
+set bank_top [expr {$core_bottom + [[[lindex $hash_banks 0] getMaster] getHeight] / double($dbu)}]
+set rowless_regions {}
+for {set pair 0} {$pair < 3} {incr pair} {
+  set gap_left [expr {$core_left + $pair * ($pair_width + $gap) + $pair_width}]
+  lappend rowless_regions [list $gap_left $core_bottom [expr {$gap_left + $gap}] $bank_top]
+}
+
 # PINS
 # Every pin is on the north edge, towards the ingress pipeline and the top's
 # stations, with the clock at mid-edge.

@@ -18,12 +18,34 @@ proc routing_layers {} {
 if {$stage eq "5_grt"} {
   load_stage 5_cts
   routing_layers
+
+  # SRAM EDGES
+  # The detailed router dropped M4 to M5 vias on the SRAMs' edge pins and
+  # just outside their edges, and the vias' M4 landing ran into the SRAM's
+  # obstruction and supply stripes (three M4 shorts in the lookup). No V4
+  # cut is allowed from 60 nm outside each long edge to 500 nm inside it,
+  # so the pins are reached on M4 from outside. A strip 100 nm wide outside
+  # left one pin with no legal via.
+  set v4 [[ord::get_db_tech] findLayer V4]
+  foreach sram [srams] {
+    set box [$sram getBBox]
+    foreach edge [list [$box xMin] [$box xMax]] {
+      set inside [expr {$edge == [$box xMin] ? 1 : -1}]
+      set near [expr {$edge - $inside * 60}]
+      set far [expr {$edge + $inside * 500}]
+      odb::dbObstruction_create $block $v4 [expr {min($near, $far)}] [$box yMin] [expr {max($near, $far)}] [$box yMax]
+    }
+  }
   set_propagated_clock [all_clocks]
   global_route -congestion_report_file $build_dir/5_grt.congestion.rpt
 
+  # The extracted wires in the lookup's pin channels carried far more load
+  # than the global route's estimate: routed setup fell from +5.5 to -74.1 ps
+  # on scan-flop outputs at 308 ps of slew. Repair therefore leaves wide
+  # margins here.
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -setup_margin 20 -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
   # The detailed router's pin access, when loaded here, crashed on the
   # lookup as repair updated the routes (signal 11 in
