@@ -132,8 +132,12 @@ module mre_copy_buffer
   end
 
   // FIFO ENTRIES
+  // Every copy from the slice is written into the entry at the write
+  // pointer, which is free whenever one arrives, and the pointer moves only
+  // when the copy stays. The entry gates thus do not wait for copy_ready,
+  // whose port budget left them 17.2 ps short at SS (run 2026-12-22-top-5).
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
-    assign entry_load[i] = fifo_push & (write_pointer == 3'(i));
+    assign entry_load[i] = slice_valid & (write_pointer == 3'(i));
 
     mre_clock_gate u_entry_gate (
       .clk       (core_clk),

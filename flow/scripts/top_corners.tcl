@@ -297,3 +297,22 @@ proc balance_taps {} {
   }
   return $commands
 }
+
+# HOLD REPAIR
+# The top's tree is mostly wire, and ASAP7 has one set of RC rules, so at
+# FF the top's registers are clocked some 80 ps after the partitions' port
+# registers, against 17 ps at SS. Repair with buffers alone ran out at 5,022
+# hold buffers with -77 ps left at FF (run 2026-12-22-top-4), so the delay
+# cells HB1xp67 to HB4xp67, which the platform's list of cells not to use
+# bars, are allowed for hold repair alone.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at the buffer limit: $message"
+  }
+  set_dont_use $delay_cells
+}

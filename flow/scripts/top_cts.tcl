@@ -209,12 +209,7 @@ buffer_ports -outputs
 join_fences
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30} message]} {
-  if {![string match *RSZ-0060* $message]} {
-    error $message
-  }
-  puts "Hold repair stopped at the buffer limit: $message"
-}
+repair_hold
 join_fences
 legalise_in_fences
 optimize_mirroring
