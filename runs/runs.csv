@@ -27,3 +27,15 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-slice-5,mre_slice,GDS and sign-off,-4.8,-9.1,3.0,0,0,1706.1,partition-back-end.rst
 2026-12-22-lookup-7,mre_lookup,GDS and sign-off (with 3 router markers),-71.3,,1.5,0,3,1570.0,partition-back-end.rst
 2026-12-22-slice-eco1,mre_slice,timing ECO (crashed in detailed route),,,,,,,partition-back-end.rst
+2026-12-22-slice-6,mre_slice,GDS,10.0,0.0,2.4,0,0,,partition-closure.rst
+2026-12-22-slice-7,mre_slice,GDS,5.9,0.0,3.3,0,0,,partition-closure.rst
+2026-12-22-slice-8,mre_slice,GDS and sign-off,17.4,0.0,8.5,0,0,1630.4,partition-closure.rst
+2026-12-22-lookup-8,mre_lookup,global route (overflow),,,,778,,,partition-closure.rst
+2026-12-22-lookup-9,mre_lookup,global route (overflow),,,,2122,,,partition-closure.rst
+2026-12-22-lookup-10,mre_lookup,detailed route (1 marker),5.5,0.0,5.0,0,1,,partition-closure.rst
+2026-12-22-lookup-11,mre_lookup,GDS,-74.1,-383.6,-0.9,0,0,,partition-closure.rst
+2026-12-22-lookup-12,mre_lookup,GDS and sign-off,28.5,0.0,4.1,0,0,1515.6,partition-closure.rst
+2026-12-22-lookup-13,mre_lookup,detailed route (2 markers),30.7,0.0,11.6,0,2,,partition-closure.rst
+2026-12-22-top-4,mre_top,clock tree,-9.5,-48.3,-77.4,,,3040.8,top-back-end.rst
+2026-12-22-top-5,mre_top,clock tree,-17.2,-130.5,9.7,,,3079.2,top-back-end.rst
+2026-12-22-slice-9,mre_slice,GDS and sign-off,17.3,0.0,7.9,0,0,1630.4,partition-closure.rst

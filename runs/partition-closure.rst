@@ -1,0 +1,96 @@
+Partition closure
+=================
+
+These runs took both partitions to GDS again after the RTL changes that the routed runs of the first pass asked for, and decided the flow settings that the top's views are built from. Figures are from each run's ``6_final`` report (extracted parasitics) unless a stage is named.
+
+RTL changes and their reports
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - report line
+     - change
+   * - slice setup -4.8 ps at SS, ``u_queue.read_index[1]`` to the bitmap bank's address (``2026-12-22-slice-5``)
+     - the queue head is an AND-OR under a one-hot read select, kept beside the binary index with an assertion that they agree
+   * - lookup setup -71.3 ps at SS, ``request_addr[10]`` through the way decode to ``tbl_rsp_data`` (``2026-12-22-lookup-7``)
+     - the read-back select is a one-hot register loaded with ``request_addr``, with an assertion that it equals the decode of the held address
+   * - global routing overflow across banks 4 and 5 (``2026-12-22-lookup-8``, ``-9``)
+     - each way's read-back term and the OR of neighbouring ways are kept nets
+   * - lookup setup -74.1 ps at SS, way 1's group register to ``job_data`` through a select placed beside bank 3 (``2026-12-22-lookup-11``)
+     - the hitting way's group is chosen between neighbouring ways first, with the pair and half choices as kept nets
+
+Bench, coverage and mutants passed at every level after each change.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS at SS
+     - hold WNS at FF
+     - router violations
+   * - ``2026-12-22-slice-6``
+     - one-hot queue head select
+     - +10.0 ps
+     - +2.4 ps
+     - 0
+   * - ``2026-12-22-slice-7``
+     - no V4 cut at the SRAMs' long edges
+     - +5.9 ps
+     - +3.3 ps
+     - 0
+   * - ``2026-12-22-slice-8``
+     - repair margins of 30% on slew and capacitance, 20 ps on setup, 12 ps on hold
+     - +17.4 ps
+     - +8.5 ps
+     - 0
+   * - ``2026-12-22-slice-9``
+     - none in the slice; rebuilt because its synthesis reads every RTL file and the copy buffer changed
+     - +17.3 ps
+     - +7.9 ps
+     - 0
+
+The full sign-off runs of ``2026-12-22-slice-8`` and ``2026-12-22-slice-9`` (with ``--record``) failed on one check, the same in both::
+
+    FAIL  clocks       slew/func/TT: 60.31 ps (at most 60), next_valid$_SDFFE_PP0P_/CLK; 5 of 2613 pins over
+
+The leaf net ``clknet_4_11__leaf_core_clk_regs`` has registers on both sides of bank ``g_bitmap[0]``, so its wire runs round the bank's end. Obstruction-aware clustering, new in these runs, did not keep that leaf to one side. Every other check passed, and with the row in signoff/pending the verdict is SIGNOFF OPEN.
+
+Lookup
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``2026-12-22-lookup-8``
+     - one-hot read-back select as one AND-OR
+     - global routing overflowed across bank 4 (778 congested edges); synthesis had paired the words of distant banks, such as way 0 with way 5, and placement put the gates in the gap west of bank 4
+   * - ``2026-12-22-lookup-9``
+     - no rows in the gaps between banks that stand back to back
+     - global routing overflowed across banks 4 and 5 (2,122 edges): the pairing, not the gap, was the cause
+   * - ``2026-12-22-lookup-10``
+     - read-back terms by way, pair and half as kept nets
+     - global routing passed at +5.5 ps; detailed routing left one V4 cut against the new strip of no cuts, then 100 nm wide outside each SRAM edge
+   * - ``2026-12-22-lookup-11``
+     - strip narrowed to 60 nm outside the edge
+     - routed with no violation; setup -74.1 ps (TNS -383.6 ps) at SS, hold -0.9 ps at FF, slew up to 365 ps on scan-flop outputs
+   * - ``2026-12-22-lookup-12``
+     - hit-group select in neighbouring pairs as kept nets, with the repair margins of ``2026-12-22-slice-8``
+     - routed with no violation; setup +28.5 ps at SS, hold +4.1 ps at FF (global route +30.7 ps and +11.6 ps)
+
+A run with the repair margins alone, on the RTL of ``2026-12-22-lookup-11``, was stopped in detailed routing once ``2026-12-22-lookup-12``, built beside it in a separate work tree from the same scripts, had finished; its database was not used.
+
+The full sign-off run of ``2026-12-22-lookup-12`` (with ``--record``) failed on one check::
+
+    FAIL  ir           drop/VDD: 0.51643 % (at most 0.5), 3.61 mV at g_way[4].u_way.u_bank.u_macro_clock_buffer (116.937, 42.93)
+
+Every other check passed, among them routing, drc, lvs, slack, clocks and electrical. A rebuild with the M5 straps at half the pitch in the lookup alone (``2026-12-22-lookup-13``) ended detailed routing with two markers at the east edge of bank ``g_way[6]``, an M4 spacing and a V4 cut spacing against the strip of no cuts, and the routing ECO stage stopped on a pin with no access point (DRT-1231). It was not taken further, because a new lookup layout would also have meant a new top. The drop stays a listed miss.
+
+The lookup was rebuilt with the copy buffer change as well and came out the same as ``2026-12-22-lookup-12`` at every stage. Its sign-off run on that database (with ``--record``) is SIGNOFF OPEN, with the drop as the only open item.
