@@ -178,13 +178,13 @@ Findings
    * - DR-33
      - The slice still drives all 176 header bits and registers them at its pins, while the copy buffer keeps 108. Sixty-eight output pins and registers per slice feed nothing at the top.
      - moderate
-     - Open. The slice port is to carry the 108 varying bits in a fixed order, with the full header built only at the top's copy port.
-     - bench, once the port is narrowed
+     - Open, and kept at RTL freeze: the slice port stays the copy bus of the plan, and narrowing it is a change to the partition interface that needs a review of its own. The cost is 68 output registers and pins a slice.
+     - none yet
    * - DR-34
      - The top's own tree reaches copy buffers up to about 330 um from its tap, farther than any H-tree branch, within the same 300 ps target, so the top's port registers may sit well after the partitions'.
      - moderate
-     - Measured on the first top tree: 302.9 ps mean, 287.5 to 325.0 ps, against views of unrouted partitions. The spread is wider than the planned 10 ps and is open.
-     - top clock-tree run ``2026-12-22-top-cts``, own clock-targets check
+     - Open. Against the routed partitions' views the top's port registers sit at 299.4 ps mean from the tap (286.3 to 333.9) and the partitions' at 275 to 282 ps. The top's tree is mostly wire and speeds up less than the partitions' from SS to FF, so at FF its registers come about 80 ps after the partitions'. Hold repair closed it only with delay cells (3,921 cells), which then crowded the south band until global routing overflowed.
+     - top runs ``2026-12-22-top-4`` to ``-6``; own clock-targets and flat timing checks once the top is routed
    * - DR-35
      - The hold-buffer share was derived against the planned 14,125 um2 of cells. Against the measured 9,300 um2 the same buffers are 3 to 6% of cell area.
      - minor

@@ -277,6 +277,35 @@ The partitions came out far smaller than planned, so at 88 um they would make a 
 - The lookup's eight banks stand in one row along its south edge as four facing pairs (FN and N). Each pair shares an 8 um channel with the pins, address registers and compare logic of its two ways. Hashing and way select lie above the banks. A slice keeps its bitmap banks near the job pins and its rewrite bank near the copy pins, with pin edges facing the logic. In the slice's 66.2 x 71.9 um core, the bitmap banks stand as a facing pair with an 8 um channel in the north-east corner (x 40.3 to 66.2 um, y 25.6 to 67.6 um, the west bank FN and the east bank N), 16 rows below the north edge so that the job nets can pass over their north ends. The rewrite bank stands at the west end (x 0 to 8.4 um, y 0 to 42 um, FN, pins facing east). The fakeram blocks M1 to M4 and a partition has only M5 above it, so a bank in the middle of the south half would cut every horizontal track there and split the copy logic.
 - Partitions route signals on M2 to M5. The top routes up to M7 and crosses the partitions on M6 and M7 with the H-tree and the job broadcast.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ade2d4d. From there an RTL change needs a reason from a report, a review or a failing test. The outline follows from the synthesis of the frozen RTL, with flip-flops counted at the size of their scan twins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - cells
+     - cell area (um2)
+     - macro area (um2)
+     - utilization
+     - core (um)
+   * - ``mre_slice``
+     - 6,523
+     - 1,340.5
+     - 1,101.2
+     - 54%
+     - 63.1 x 71.8
+   * - ``mre_lookup``
+     - 7,895
+     - 1,342.2
+     - 5,617.9
+     - 52%
+     - 186.6 x 71.8
+
+With 74 um tall partitions, four 4 um channels and the bands, the strip is 468.7 x 96.9 um, 4.84:1.
+
 Power
 -----
 

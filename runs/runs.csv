@@ -39,3 +39,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-top-4,mre_top,clock tree,-9.5,-48.3,-77.4,,,3040.8,top-back-end.rst
 2026-12-22-top-5,mre_top,clock tree,-17.2,-130.5,9.7,,,3079.2,top-back-end.rst
 2026-12-22-slice-9,mre_slice,GDS and sign-off,17.3,0.0,7.9,0,0,1630.4,partition-closure.rst
+2026-12-22-top-6,mre_top,global route (overflow),-16.5,-20.2,8.0,52,,3068.1,top-back-end.rst

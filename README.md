@@ -6,11 +6,15 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 The strip after placement (run `2026-12-21-top-3`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band.
 
-**Status: not signed off.** Every level is placed at the specification's clock. The slice is routed to GDS, and its full `signoff run` fails only on 4.8 ps of setup at SS on two endpoints and on the missing record row. The lookup's routing still ends with three M4 shorts at two bank edges, and its read-back select misses setup by 71 ps. The top has been routed only against views of unrouted partitions. signoff/pending lists every open item with its figure. RTL freeze has not been declared.
+**Status: not signed off.** RTL freeze is declared at commit ade2d4d: from there an RTL change needs a reason from a report, a review or a failing test. Both partitions are routed to GDS with no router violation, and their full `signoff run` is SIGNOFF OPEN: the slice on clock-pin slew at TT (60.73 ps against 60 ps on 6 pins), the lookup on its static drop (0.516% against its 0.5% share). The top was built against the routed partitions' views to the clock tree with hold closed, but its global routing overflowed on 48 edges, so it has no routed database, GDS or sign-off run in this pass. signoff/pending lists every open item with its figure.
 
 ![mre_slice routed](doc/images/mre_slice_routed.png)
 
-The routed slice (run `2026-12-22-slice-5`): the rewrite bank at the west end of the south half, the two bitmap banks as a facing pair in the north-east corner.
+The routed slice (run `2026-12-22-slice-9`): the rewrite bank at the west end of the south half, the two bitmap banks as a facing pair in the north-east corner.
+
+![mre_lookup routed](doc/images/mre_lookup_routed.png)
+
+The routed lookup (run `2026-12-22-lookup-12`): eight hash banks along the south edge as four facing pairs, with their pins, address registers and compare logic in the channels between them.
 
 ## Targets and results
 
@@ -19,27 +23,21 @@ The routed slice (run `2026-12-22-slice-5`): the rewrite bank at the west end of
 | first-copy latency | at most 15 cycles | 12 cycles | `signoff` bench, `+test=workload` |
 | full fan-out throughput | 16 cycles a descriptor | 16 | `signoff` bench, `+test=workload` |
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
-| placed setup slack at SS, `mre_slice` | within 5% of 840 ps (-42 ps) | +37.8 ps, TNS 0 | `2026-12-22-slice-4` |
-| placed setup slack at SS, `mre_lookup` | within 5% of 840 ps | +1.4 ps, TNS 0 | `2026-12-22-lookup-5` |
-| routed setup slack at SS, `mre_lookup` | closed | -71.3 ps on 33 endpoints (with 3 router markers) | `2026-12-22-lookup-7` |
-| placed setup slack at SS, `mre_top` | within 5% of 840 ps | +105.6 ps, TNS 0 | `2026-12-21-top-3` |
-| strip outline | about 5:1 | 477.4 x 96.9 um, 4.92:1 | `2026-12-21-top-3` |
-| slice utilization | 54% | 54% | `2026-12-21-slice-3` |
-| lookup utilization | 52% | 52.3% | `2026-12-21-lookup-4` |
+| routed setup / hold WNS, `mre_slice` | closed at SS and FF | +17.3 ps at SS / +7.9 ps at FF, 0 router violations, DRC and LVS pass | `2026-12-22-slice-9` |
+| routed setup / hold WNS, `mre_lookup` | closed at SS and FF | +28.5 ps at SS / +4.1 ps at FF, 0 router violations, DRC and LVS pass | `2026-12-22-lookup-12` |
+| `mre_top` | routed and signed off | tree stage only: setup -16.5 ps at SS, hold +15.1 ps SS / +8.0 ps FF; global routing overflowed (52 tracks) | `2026-12-22-top-6` |
+| strip outline | about 5:1 | 468.7 x 96.9 um, 4.84:1 | `2026-12-22-top-6` |
+| slice, lookup outline at freeze | 54% and 52% | 1,340.5 + 1,101.2 um2 gives a 63.1 x 71.8 um core; 1,342.2 + 5,617.9 um2 gives 186.6 x 71.8 um | synthesis of commit ade2d4d |
 | plain top channels | at most 12 um | 4.03 um | `2026-12-21-top-3` |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | all placement runs |
-| port-register latency, partitions | 300 ps at SS within 10 ps (plan) | slice 300.7 ps (290.8 to 333.9), lookup 299.0 ps (290 to 309) after the tree; lookup 289.0 ps routed | `2026-12-22-slice-cts`, `2026-12-22-lookup-cts`, `2026-12-22-lookup-final` |
-| SRAM clock advance at FF | at least 40 ps (plan) | 43.5 to 51.6 ps (slice, routed), 28.1 to 47.0 ps (lookup, routed) | `2026-12-22-slice-5`, `2026-12-22-lookup-final` |
-| H-tree tap skew at SS | at most 20 ps | 28.1 ps nominal, against views of unrouted partitions | `2026-12-22-top-final` |
-| hold buffers | under 10% of cell area | slice 5.7%, lookup 3.8%; top not repaired yet | `2026-12-22-slice-5`, `2026-12-22-lookup-final` |
-| port-register skew across the hierarchy | at most 100 ps | not measured flat yet | |
-| insertion delay to any clock pin | at most 595 ps | not measured flat yet | |
-| flat setup and hold at SS and FF | closed | not run yet | |
-| routed setup and hold at SS and FF, `mre_slice` | closed | setup -4.8 ps at SS (2 endpoints), hold +3.0 ps at FF | `2026-12-22-slice-5` |
-| static IR drop, `mre_slice` | its 0.5% share | 0.32% | `2026-12-22-slice-5` |
-| static IR drop, levels added | at most 3% per rail | not run yet (the lookup and the top have no figure) | |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | every run |
+| port-register latency in the partitions | 300 ps at SS within 10 ps (plan) | slice 281.8 ps, lookup 275.5 ps mean after extraction; port skew 20.8 and 17.2 ps | `signoff` of `2026-12-22-slice-9`, `2026-12-22-lookup-12` |
+| H-tree tap skew at SS | at most 20 ps | 14.5 ps nominal, 44.7 ps derated, at the tree stage | `2026-12-22-top-6` |
+| hold buffers | under 10% of cell area | slice 6.8%, lookup 4.2% of their own cells; top 3,921 cells, 3.6% of all cell area, at the tree stage | `2026-12-22-slice-9`, `2026-12-22-lookup-12`, `2026-12-22-top-6` |
+| port-register skew across the hierarchy, insertion delay | 100 ps, 595 ps | not measured flat (no routed top) | |
+| flat setup and hold at SS and FF | closed | not run (no routed top) | |
+| static IR drop | 0.5% a partition, 3% summed | slice 0.397%, lookup 0.516%; top none | `2026-12-22-slice-9`, `2026-12-22-lookup-12` |
 
-Cell counts at synthesis of the current RTL against the plan's estimates: `mre_slice` 8,651 (about 20,000 planned), `mre_lookup` 8,294 (about 20,000), the top's own logic 13,553 (about 13,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. The partitions hold all their function and are still far below the estimate.
+Cell counts at synthesis of the frozen RTL against the plan's estimates: `mre_slice` 6,523 (about 20,000 planned), `mre_lookup` 7,895 (about 20,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. The partitions hold all their function and are still far below the estimate. runs/signoff.csv is written by `signoff run --record`.
 
 ## Tools
 
