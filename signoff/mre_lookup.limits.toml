@@ -23,3 +23,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze: 1,342.2 um2 of cells and 5,617.9 um2 of macros at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 13690.0
+max = 13975.0

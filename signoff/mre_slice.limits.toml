@@ -23,3 +23,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze: 1,340.5 um2 of cells and 1,101.2 um2 of macros at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4730.0
+max = 4830.0

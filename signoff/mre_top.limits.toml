@@ -76,3 +76,8 @@ max = 16.0
 [[goal]]
 figure = "bench_first_copy_latency_cycles"
 max = 15.0
+
+# Strip outline at RTL freeze: the partitions at 54% and 52% with the top's bands and channels
+[[goal]]
+figure = "die_area_um2"
+max = 45440.0
