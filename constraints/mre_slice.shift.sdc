@@ -44,7 +44,7 @@ set_output_delay {*}$core -max 4500 [get_ports {tbl_rsp_valid tbl_rsp_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {tbl_rsp_valid tbl_rsp_data[*]}]
 
 # copy bus
-set copy_outputs [get_ports {copy_valid copy_port[*] copy_header[*] copy_tagged copy_handle[*] copy_last copy_error}]
+set copy_outputs [get_ports {copy_valid copy_port[*] copy_fields[*] copy_tagged copy_handle[*] copy_last copy_error}]
 set_output_delay {*}$core -max 4500 $copy_outputs
 set_output_delay {*}$core -min 0 $copy_outputs
 set_input_delay {*}$core -max 4500 [get_ports copy_ready]

@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Rows whose fix is not yet built say so. Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Rows whose fix is not yet built say so. Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -168,8 +168,8 @@ Findings
    * - DR-31
      - The south band under ``u_lookup`` holds no logic, so the top has a 185 x 14 um area with nothing in it between the lookup and the south edge, wider than the 12 um allowed for a plain channel if it counts as one.
      - moderate
-     - Open. The band can come down to about 10.8 um at 62% utilization, or the buffers of slices 1 and 2 can spread under the lookup.
-     - own design-targets check, to be extended to the band under the lookup
+     - The south band is held to 40 rows and its halo, 11.88 um, and the copy buffers fill their columns at 66%.
+     - own design-targets check, which now measures every plain top area and fails on the old 14.04 um band (``make check-design-targets-bad``)
    * - DR-32
      - The rewrite bank (42 um) cannot lie within the south half of a 71.9 um core, and the lowered bitmap pair reaches 10.4 um into the south half, so the text did not describe a checkable placement.
      - minor
@@ -178,8 +178,8 @@ Findings
    * - DR-33
      - The slice still drives all 176 header bits and registers them at its pins, while the copy buffer keeps 108. Sixty-eight output pins and registers per slice feed nothing at the top.
      - moderate
-     - Open, and kept at RTL freeze: the slice port stays the copy bus of the plan, and narrowing it is a change to the partition interface that needs a review of its own. The cost is 68 output registers and pins a slice.
-     - none yet
+     - The slice's copy port carries only the 108 bits that the buffer keeps (``copy_fields``), a change after RTL freeze that was reviewed on its own (DR-37 to DR-40). Each slice loses 68 pins and 49 output registers.
+     - every bench run, with coverage and mutants, on the narrowed port; routed slice and top of this change
    * - DR-34
      - The top's own tree reaches copy buffers up to about 330 um from its tap, farther than any H-tree branch, within the same 300 ps target, so the top's port registers may sit well after the partitions'.
      - moderate
@@ -195,6 +195,26 @@ Findings
      - minor
      - The interface note states it: copies offered after the high word's data phase carry the new B-SA, earlier ones may carry the old, the new or a mix of the two halves.
      - ``test=update`` (B-SA writes during traffic)
+   * - DR-37
+     - After the slice's copy port was narrowed, the port-budget script still grouped ``copy_header[*]`` for the slice, so every ``copy_fields`` pin fell in no group and the budgets could not be written.
+     - moderate
+     - The group names ``copy_fields[*]``.
+     - port-budget script on the routed top, which stops on a pin in no group or in two
+   * - DR-38
+     - The specification still budgeted hold buffers on about 1,700 inter-level bits. Counted from the RTL the lookup has 236 and a slice now 310, about 1,480 in all.
+     - minor
+     - The specification restates the count and the cells it budgets (about 3,700).
+     - own design-targets check (hold-buffer share) and flat hold timing at FF
+   * - DR-39
+     - The specification said the 68 dropped bits each took an output register. Nineteen of them were constants without a register, so a slice loses 49 registers.
+     - minor
+     - The specification states 68 pins and 49 registers.
+     - slice synthesis report (flip-flops of the narrowed slice)
+   * - DR-40
+     - The specification credited the narrowed port with taking a third of the copy buffer's flip-flops out of the south band. The buffer is unchanged, and the earlier saving is 68 of 231 bits a copy, 29%.
+     - minor
+     - The specification keeps the saving with the buffer and gives it as 29%.
+     - top synthesis report (copy buffer flip-flops unchanged)
 
 Checked and found sound
 -----------------------

@@ -241,6 +241,8 @@ AHB-Lite slave
 
 One transfer is served at a time. Every transfer inserts wait states until its result is known, and ends with OKAY, or with the two-cycle ERROR response of AHB-Lite. Outside a reset and the table clear, every transfer ends within 64 ``fab_clk`` cycles of its address phase, whatever the traffic on the descriptor and copy buses.
 
+The fabric side alone serves the hub registers (``ID``, ``CONTROL``, ``HUB_STATUS``) and the write of a hash entry's low word. Such a transfer, when it ends with OKAY, has one wait state, or two right after a fabric reset (see Resets). Every other transfer crosses to the core side, and its length depends on the phase of the two clocks.
+
 A transfer ends with ERROR when:
 
 - the address is outside the map below, ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not zero;
@@ -372,13 +374,15 @@ Resets
    * - ``core_rst_n`` falls
      - ``desc_ready`` and every ``copy<N>_valid`` fall after the third rising edge of ``core_clk`` that follows the fall, so no transfer takes place at the fourth edge or later. Descriptors taken up to then and copies not yet taken are lost. A pulse of any length that resets the synchroniser has the full effect.
    * - ``core_rst_n`` rises
-     - Every table word is cleared to zero with good parity, whatever ``parity_invert`` holds, in the 256 cycles after the core side leaves reset, with ``clearing`` set. ``desc_ready`` rises after the clear. Counters, B-SA and status are zero.
+     - Every table word is cleared to zero with good parity, whatever ``parity_invert`` holds, in the 256 cycles after the core side leaves reset, with ``clearing`` set. Counters, B-SA and status are zero. With the first rising edge of ``core_clk`` after the rise counted as edge 1, the core side leaves reset at edge 7 (two synchroniser stages and five pipeline registers), the clear takes edges 8 to 263, and ``desc_ready`` is first high at edge 264, the first edge at which a descriptor can be taken. An access to the hash table or a lookup register that is waiting when the clear ends holds ``desc_ready`` low while it is served.
    * - core reset and AHB
      - A transfer that needs the core side while ``core_up`` is low, or that is in progress when the core reset starts, ends with ERROR. ``core_up`` stays low for 16 ``core_clk`` cycles after the core side leaves reset, so a transfer in the first fabric cycle after ``core_rst_n`` rises ends with ERROR. A transfer whose acknowledge had already left the core side when the reset started may end with OKAY, with the result of an access completed before the reset. Transfers to the hub registers are served. A transfer in the clear waits for it.
    * - ``fab_rst_n`` low
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core side, its tables and its traffic are untouched. ``CONTROL`` and the hash staging register are cleared.
    * - ``fab_rst_n`` rises
-     - A transfer whose address phase falls in the cycles after the release, while the synchronised fabric reset is still asserted, is captured and served once the reset ends, with ``ahb_hreadyout`` low meanwhile. A write cut by a fabric reset may or may not have been applied. No result of it is returned to a later transfer.
+     - A transfer whose address phase falls in the cycles after the release, while the synchronised fabric reset is still asserted, is captured and served once the reset ends, with ``ahb_hreadyout`` low meanwhile. The synchroniser releases the fabric side at the second rising edge of ``fab_clk`` after the rise. A transfer served by the fabric side alone whose address phase is sampled at the first edge therefore has exactly two wait states, and one sampled at the second edge or later has one. A write cut by a fabric reset may or may not have been applied. No result of it is returned to a later transfer.
+
+The edge counts above take each reset to rise at least the recovery time of its synchroniser before the first edge. A rise closer to that edge can make every count one edge longer.
 
 Requests that meet
 ------------------
@@ -522,16 +526,46 @@ Every partition port is registered next to its pin. ``core_reset`` is synchronou
      - out
      - 1, 32
      - one-cycle response to every slice access, read data or zero
-   * - ``copy_valid``, ``copy_port``, ``copy_header``, ``copy_tagged``, ``copy_handle``, ``copy_last``, ``copy_error``
+   * - ``copy_valid``, ``copy_port``, ``copy_fields``, ``copy_tagged``, ``copy_handle``, ``copy_last``, ``copy_error``
      - out
-     - 1, 4, 176, 1, 48, 1, 1
-     - copy bus towards the retiming buffer
+     - 1, 4, 108, 1, 48, 1, 1
+     - copy bus towards the retiming buffer, with the header fields that vary (see below)
    * - ``copy_ready``
      - in
      - 1
      - room in the retiming buffer (see below)
 
 Between a slice and its retiming buffer, ``copy_ready`` is not a handshake. The slice registers it and starts no copy in a cycle after it has sampled it low. A copy offered with ``copy_valid`` is always taken. After the first edge at which the slice samples ``copy_ready`` low, at most two more copies leave the slice, in the two following cycles. The buffer therefore drops ``copy_ready`` while it still has room for every copy in flight.
+
+The slice sends only the header fields that vary, 108 of the 176 bits, so that no slice register or pin carries a bit that the buffer would drop. The buffer adds the fixed B-DA nibble and the TPIDs, repeats PCP, DEI and I-SID in the I-TAG, and lays out the header at ``copy<N>_header`` as ``copy_tagged`` selects (see Copy bus). An untagged copy still carries its B-VID in ``copy_fields``, and the buffer ignores it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``copy_fields``
+     - field
+     - goes to, in ``copy<N>_header``
+   * - [107:104]
+     - nickname[19:16]
+     - B-DA
+   * - [103:88]
+     - nickname[15:0]
+     - B-DA
+   * - [87:64]
+     - I-SID
+     - B-DA and I-TAG
+   * - [63:16]
+     - B-SA, from the slice's register
+     - B-SA
+   * - [15:13]
+     - PCP of the rewrite entry
+     - B-TAG TCI and I-TAG flags
+   * - [12]
+     - DEI of the rewrite entry
+     - B-TAG TCI and I-TAG flags
+   * - [11:0]
+     - B-VID of the rewrite entry
+     - B-TAG TCI, tagged copies only
 
 Job bus fields for a job (``job_kind`` 0):
 

@@ -8,7 +8,7 @@ Function
 
 A descriptor carries an I-SID, the SPsourceID nickname of the source bridge, an ECT ID and a packet handle. The lookup partition forms the backbone group address from nickname and I-SID and looks it up, together with the ECT ID, in an 8-way hash table of eight 256 x 64 banks. The table holds 2,048 parity-protected entries for 1,024 groups. Each way hashes the 48-bit key with its own degree-8 polynomial over GF(2), so software can place an entry in any of its eight buckets, and two keys that share a bucket in one way rarely share one in another. With first-free placement over the eight ways, 1,024 random keys were all placed in every trial of the model. A hit gives a 10-bit group index, and the job (group index, ECT ID, I-SID, nickname, handle) is broadcast to all four slices.
 
-Each slice owns 16 egress ports. It reads the group's 16-bit pruned-tree bitmap from two 256 x 34 banks (two groups a word, each half with its own parity), then walks the set bits one port a cycle. For each port it reads the rewrite entry at {port, ECT ID} from a 256 x 32 bank (B-VID, PCP, DEI, tagging, parity) and builds the header from B-DA, the slice's B-SA register, B-TAG and I-TAG. Each slice emits at most one copy a cycle on its own valid/ready bus. A group that spans all 64 ports therefore sustains one descriptor every 16 cycles, and a group with at most one port in each slice sustains one descriptor a cycle.
+Each slice owns 16 egress ports. It reads the group's 16-bit pruned-tree bitmap from two 256 x 34 banks (two groups a word, each half with its own parity), then walks the set bits one port a cycle. For each port it reads the rewrite entry at {port, ECT ID} from a 256 x 32 bank (B-VID, PCP, DEI, tagging, parity) and sends the header fields that vary (B-DA, the slice's B-SA register and the B-TAG TCI). The top adds the constant bits and the I-TAG at the copy port. Each slice emits at most one copy a cycle on its own valid/ready bus. A group that spans all 64 ports therefore sustains one descriptor every 16 cycles, and a group with at most one port in each slice sustains one descriptor a cycle.
 
 Software loads every table and register through a 32-bit AHB-Lite slave on the 400 MHz fabric clock.
 
@@ -57,10 +57,10 @@ The edge at which a descriptor is taken is edge 0. Every partition port is regis
      - rewrite bank read for the first port
      - slice
    * - 11
-     - header and copy output register
+     - header fields and copy output register
      - slice
    * - 12
-     - head of the copy-bus retiming buffer, which drives the copy port
+     - head of the copy-bus retiming buffer, which rebuilds the header and drives the copy port
      - top
 
 The first copy is offered 12 cycles after its descriptor is taken. The specification's limit is 15 cycles.
@@ -74,7 +74,7 @@ Slices take jobs without back-pressure. The lookup keeps one credit counter per 
 
 The lookup pipeline never stalls between its input register and its job buffer. ``desc_ready`` is a register, so when it falls the input register and stages 1 to 3 may each hold a descriptor and one more is taken at that edge. The job buffer therefore has five entries, and ``desc_ready`` falls while the descriptors reserved in the pipeline would fill it.
 
-Each copy bus leaves its slice through a retiming buffer of five entries in the top's south band, a head register that drives the port and a four-entry FIFO behind it. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low. The buffer drops ``copy_ready`` while it still has room for all of them. The buffer computes its ready register from the occupancy after the current edge and keeps it high while at most one copy is held. When it falls, up to three copies can still arrive (the one on the bus and the two that the slice may send after it samples the low), so it needs 1 + 1 + 3 = 5 entries to hold ready high at one copy a cycle. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready. The buffer keeps only the header fields that vary (B-DA without its fixed nibble, B-SA and the B-TAG TCI, 108 bits of the 176) and rebuilds the TPIDs, the I-TAG and the untagged layout at the port, because the I-TAG repeats the PCP, DEI and I-SID of the other fields. This takes a third of the buffer's flip-flops out of the south band.
+Each copy bus leaves its slice through a retiming buffer of five entries in the top's south band, a head register that drives the port and a four-entry FIFO behind it. The slice registers the buffer's ``copy_ready`` and stops its walk on the registered value. The macro does not hold its output, so rewrite reads already issued must land in a register. Because the buffer takes every copy that the slice offers, the copy output register serves as that skid register, and at most two copies leave the slice after it has sampled ``copy_ready`` low. The buffer drops ``copy_ready`` while it still has room for all of them. The buffer computes its ready register from the occupancy after the current edge and keeps it high while at most one copy is held. When it falls, up to three copies can still arrive (the one on the bus and the two that the slice may send after it samples the low), so it needs 1 + 1 + 3 = 5 entries to hold ready high at one copy a cycle. No copy is lost, and a bus still carries one copy a cycle when the traffic manager is always ready. Only the header fields that vary (B-DA without its fixed nibble, B-SA and the B-TAG TCI, 108 bits of the 176) cross from the slice to the buffer. The buffer stores them as they come and rebuilds the TPIDs, the I-TAG and the untagged layout at the port, because the I-TAG repeats the PCP, DEI and I-SID of the other fields. Storing 163 bits a copy instead of 231 keeps 29% of the buffer's flip-flops out of the south band. Until design review finding DR-33 the slice drove the whole header. The 68 bits that the buffer dropped took 68 pins in every slice, 49 of them driven by output registers and 19 tied to constants, without feeding anything. The slice's copy port therefore carries only the 108 bits, in the order given in the Matelica-MRE interface note. The buffer's flip-flops are unchanged by this.
 
 Table access
 ------------
@@ -205,7 +205,7 @@ The skew and insertion limits are judged on derated arrivals at SS, and 5% OCV w
      - about 100 ps (45 plus 5% of the two latencies, about 1,100 ps together)
      - 100 ps
 
-Two levels share only the clock root, so about 500 ps of each port register's latency lies outside the common path, and 5% OCV then costs about 50 ps of hold on every inter-level path. Aligning the levels cannot pay for it, because every pair of levels has paths both ways. We budget two to three hold buffers a bit on the roughly 1,700 inter-level bits (about 4,000 cells), placed beside the receiving registers. Against the measured 9,300 um2 of cells that is 3 to 6% of cell area, which leaves less for the SRAM inputs and scan paths than the planned 2 to 3% did. These paths have ample setup slack.
+Two levels share only the clock root, so about 500 ps of each port register's latency lies outside the common path, and 5% OCV then costs about 50 ps of hold on every inter-level path. Aligning the levels cannot pay for it, because every pair of levels has paths both ways. We budget two to three hold buffers a bit on the roughly 1,480 inter-level bits (about 3,700 cells), placed beside the receiving registers. The lookup has 236 such bits and each slice 310 since its copy port was narrowed (359 before). Against the measured 9,300 um2 of cells that is 3 to 6% of cell area, which leaves less for the SRAM inputs and scan paths than the planned 2 to 3% did. These paths have ample setup slack.
 
 Each SRAM is clocked ahead of the registers that drive it, by at least 40 ps at FF (about 70 ps at SS), which covers its 50 ps hold at the binding corner. The address and write-data registers sit beside the macro, so the input setup absorbs the advance.
 
@@ -268,7 +268,7 @@ The first synthesis replaced the planned areas. Flip-flops are counted at the si
      -
      - 477.4 x 96.9, 4.9:1
 
-The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band follows from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um) plus a 1.08 um halo, raised until the partition row starts on a row boundary that is also on the 0.048 um grid, which gives 14.0 um. The north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps, with the same grid rule, which gives 6.7 um.
+The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band first followed from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um) plus a 1.08 um halo, raised until the partition row starts on a row boundary that is also on the 0.048 um grid, which gave 14.0 um. Under the lookup that band held only the reset pipeline, a plain top area 185 x 14 um, wider than the specification's 12 um. The band is now held to 40 rows and the halo, 11.88 um, and each copy buffer fills its column at 66%. The north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps, with the same grid rule, which gives 6.7 um.
 
 - The plan's average of 0.125 um2 a cell is too small for the top's own logic, which is mostly scan flip-flops (0.36 um2 each) in the copy buffers, stations and hub. The bands are therefore sized from the measured cell area of the first synthesis, and the strip grows taller than 98 um.
 - West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
@@ -306,10 +306,20 @@ The RTL is frozen at commit ade2d4d. From there an RTL change needs a reason fro
 
 With 74 um tall partitions, four 4 um channels and the bands, the strip is 468.7 x 96.9 um, 4.84:1.
 
+The slice's copy port was narrowed from 176 to 108 header bits after the freeze (see Flow control). The outline was kept, and the figures above are those of the frozen RTL.
+
 Power
 -----
 
-Partitions have M1 and M2 rails and M5 straps, and their supply pins are on M5. The top carries power on M8 and M9 and reaches the partitions through sparse M6 and M7 straps. We assume micro-bumps on a 40 um grid with VDD and VSS in a checkerboard, so every bump row carries both rails, and we model each bump as its pad area on the M9 straps under it. The static drop limit of 3% is shared as 2.5% for the top and 0.5% for each partition, because the drops of the levels add. IR analysis counts 3 mW for each SRAM macro on top of its Liberty power. That figure is an estimate from abstract models.
+Partitions have M1 and M2 rails and M5 straps, and their supply pins are on M5. The top carries power on M8 and M9 and reaches the partitions through M6 and M7 straps that stay over the partitions. We assume micro-bumps on a 40 um grid with VDD and VSS in a checkerboard, so every bump row carries both rails, and we model each bump as its pad area on the M9 straps under it. The pads are 16 um square. The static drop limit of 3% is shared as 2.5% for the top and 0.5% for each partition, because the drops of the levels add. IR analysis counts 3 mW for each SRAM macro on top of its Liberty power. That figure is an estimate from abstract models.
+
+The grid is sized from the levels' own power runs: a slice takes 20.0 mW (28.6 mA a rail at 0.7 V), the lookup 52.1 mW (74.4 mA) and the top's own cells about 3.3 mW, so each rail carries about 193 mA. The 468.7 x 94.8 um strip holds two bump rows of twelve bumps, and each rail's twelve bumps take about 16 mA each. The top's 2.5% is 17.5 mV.
+
+- M9 and M8 carry no signal, so each is a mesh of 2 um straps, 1 um apart, VDD and VSS alternating at a 6 um pitch, two thirds of the layer. At 0.4 ohm a square a rail's mesh is about 1.2 ohm a square, and spreading 16 mA from a pad to the 40 um cell around it costs about 4 mV.
+- The drop analysis feeds a hardened partition at the middle of each supply pin, and a partition's M5 strap is 0.12 um wide, 3.9 ohm a um. Each partition therefore gets M6 pairs of 0.544 um straps every 18 um of its height, and one pair lies on the feed row with the gap between its two straps on that row, so both nets reach it through about 0.04 um of M5. The M8 mesh leaves its own gap on the same row, so a short M7 stack joins the two.
+- M7 straps of 0.544 um at a 5.4 um pitch cross the partitions and join the M6 pairs to M8. The H-tree and the job broadcast run in the north band, where the top has only one narrow M6 pair for the band's own cells, and the south band has one more. M7 elsewhere keeps a 21.6 um pitch.
+
+The grid is judged on the placed database with the same resistances and partition powers as sign-off (run records in runs/, top power grid). The old grid, sparse M6 to M9 straps fed over whole M9 straps, dropped 10.1% on VDD, 44 mV of it in the partitions' M5 between the M6 straps and the feed row.
 
 Timing budgets
 --------------
@@ -319,6 +329,8 @@ Timing budgets
 - Partition port budgets are derived from placed top-level timing and written into each partition's own configuration.
 - Hold on the short paths between neighbours needs the buffers budgeted under Clock distribution. Together with the SRAM inputs and the scan paths they must stay under 10% of cell area.
 - SLVT cells are at most 32% of all cells.
+- No top buffer drives more than 100 um of wire. At SS a BUFx4f drives about 3.6 ps a fF (1.6 kohm), and M4, the worst of M4 to M7, has 20.3 ohm and 0.19 fF a um. At 100 um the driver adds about 85 ps of slew with a 5 fF load and the wire about 42 ps, about 130 ps in all. At twice the estimated capacitance, as extraction of a crowded band gave, it is about 240 ps, still under the 320 ps limit. 200 um would reach the limit without any coupling.
+- ``scan_en`` reaches every top flop and every partition. It has a tree of its own: a BUFx4f for every 32 neighbouring flops of a fence, a BUFx8 a fence over those, and the trunk from the port's buffer to the fences and the partitions' pins, repeated under the 100 um rule.
 
 Verification
 ------------

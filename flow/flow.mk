@@ -23,7 +23,11 @@ UTILIZATION_mre_lookup := 0.52
 
 # The lookup's eight banks stand in one row, as four facing pairs with an 8 um
 # channel each (8 x 16.72 + 4 x 8 um), however small its logic comes out.
-MIN_CORE_WIDTH_mre_slice := 0
+# The slice keeps its outline at freeze (65.232 x 74.0 um die): the narrower
+# copy port after freeze (DR-33) took 35 um2 of cells out, and the top's
+# floorplan, budgets and the die-area goal of the locked limits are set on
+# that outline.
+MIN_CORE_WIDTH_mre_slice := 63.07
 MIN_CORE_WIDTH_mre_lookup := 165.76
 
 # M5 strap offset from the core's west edge, in um, at a 5.4 um pitch. The

@@ -2,30 +2,30 @@
 module mre_copy_buffer
   import mre_pkg::*;
 (
-  input  logic                    core_clk,
-  input  logic                    core_reset,
-  input  logic                    scan_en,
-  input  logic                    port_open_next,   // gate state for the next cycle
+  input  logic                         core_clk,
+  input  logic                         core_reset,
+  input  logic                         scan_en,
+  input  logic                         port_open_next,   // gate state for the next cycle
 
   // COPIES FROM THE SLICE
-  input  logic                    slice_valid,
-  input  logic [3:0]              slice_port,
-  input  logic [HEADER_WIDTH-1:0] slice_header,
-  input  logic                    slice_tagged,
-  input  logic [HANDLE_WIDTH-1:0] slice_handle,
-  input  logic                    slice_last,
-  input  logic                    slice_error,
-  output logic                    slice_ready,
+  input  logic                         slice_valid,
+  input  logic [3:0]                   slice_port,
+  input  logic [COPY_FIELDS_WIDTH-1:0] slice_fields,
+  input  logic                         slice_tagged,
+  input  logic [HANDLE_WIDTH-1:0]      slice_handle,
+  input  logic                         slice_last,
+  input  logic                         slice_error,
+  output logic                         slice_ready,
 
   // COPY PORT
-  output logic                    copy_valid,
-  input  logic                    copy_ready,
-  output logic [3:0]              copy_port,
-  output logic [HEADER_WIDTH-1:0] copy_header,
-  output logic                    copy_tagged,
-  output logic [HANDLE_WIDTH-1:0] copy_handle,
-  output logic                    copy_last,
-  output logic                    copy_error
+  output logic                         copy_valid,
+  input  logic                         copy_ready,
+  output logic [3:0]                   copy_port,
+  output logic [HEADER_WIDTH-1:0]      copy_header,
+  output logic                         copy_tagged,
+  output logic [HANDLE_WIDTH-1:0]      copy_handle,
+  output logic                         copy_last,
+  output logic                         copy_error
 );
 
   // The slice may still deliver three copies after slice_ready falls: the one
@@ -37,11 +37,9 @@ module mre_copy_buffer
   localparam int READY_LIMIT = DEPTH - IN_FLIGHT - 1;
   localparam int FIFO_DEPTH = DEPTH - 1;
 
-  // A copy is kept as the header fields that vary: B-DA without its fixed
-  // nibble, B-SA and the B-TAG TCI. The I-TAG repeats the PCP, DEI and I-SID
-  // of these, and is rebuilt at the port.
-  localparam int FIELDS_WIDTH = 4 + 88 + 16;
-  localparam int COPY_WIDTH = 4 + FIELDS_WIDTH + 1 + HANDLE_WIDTH + 1 + 1;
+  // A copy is kept as the header fields that vary, as the slice sends them.
+  // The I-TAG repeats the PCP, DEI and I-SID of these, and is rebuilt at the port.
+  localparam int COPY_WIDTH = 4 + COPY_FIELDS_WIDTH + 1 + HANDLE_WIDTH + 1 + 1;
 
   logic                  reset;
   logic [COPY_WIDTH-1:0] slice_copy;
@@ -71,11 +69,7 @@ module mre_copy_buffer
     reset <= core_reset;
   end
 
-  // HEADER FIELDS
-  // PCP and DEI sit in header bits [63:60] in both layouts.
-  logic [FIELDS_WIDTH-1:0] slice_fields;
-
-  assign slice_fields = {slice_header[175:172], slice_header[167:80], slice_header[63:48]};
+  // COPY WORD
   assign slice_copy = {slice_port, slice_fields, slice_tagged, slice_handle, slice_last, slice_error};
 
   // PORT HANDSHAKE
@@ -181,14 +175,14 @@ module mre_copy_buffer
   end
 
   // HEADER REBUILD
-  logic [FIELDS_WIDTH-1:0] head_fields;
-  logic [47:0]             backbone_da;
-  logic [47:0]             backbone_sa;
-  logic [15:0]             tag_control;
-  logic [47:0]             service_tag;
+  logic [COPY_FIELDS_WIDTH-1:0] head_fields;
+  logic [47:0]                  backbone_da;
+  logic [47:0]                  backbone_sa;
+  logic [15:0]                  tag_control;
+  logic [47:0]                  service_tag;
 
-  logic                    stored_last;
-  logic                    stored_error;
+  logic                         stored_last;
+  logic                         stored_error;
 
   assign {copy_port, head_fields, copy_tagged, copy_handle, stored_last, stored_error} = head_data;
   assign backbone_da = {head_fields[107:104], 4'h3, head_fields[103:64]};

@@ -13,6 +13,7 @@ package mre_pkg;
   localparam int SLICES = 4;
   localparam int PORTS_PER_SLICE = 16;
   localparam int HEADER_WIDTH = 176;
+  localparam int COPY_FIELDS_WIDTH = 108;             // header bits that vary, slice to copy buffer
   localparam int JOB_QUEUE_DEPTH = 16;                // jobs per slice queue, 8 to 16 accepted
   localparam int CLEAR_CYCLES = 256;
   localparam int SLICE_SCAN_CHAINS = 4;
@@ -80,9 +81,5 @@ package mre_pkg;
   // HEADER CONSTANTS
   localparam logic [15:0] BTAG_TPID = 16'h88A8;
   localparam logic [15:0] ITAG_TPID = 16'h88E7;
-
-  // header bits that are equal in every copy, tagged or not
-  localparam logic [HEADER_WIDTH-1:0] HEADER_FIXED_MASK = 176'hf0000000000000000000000ffb0000000000f000000;
-  localparam logic [HEADER_WIDTH-1:0] HEADER_FIXED_VALUE = 176'h3000000000000000000000088a00000000000000000;
 
 endpackage

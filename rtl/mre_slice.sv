@@ -19,7 +19,7 @@ module mre_slice
   output logic                         copy_valid,
   input  logic                         copy_ready,
   output logic [3:0]                   copy_port,
-  output logic [HEADER_WIDTH-1:0]      copy_header,
+  output logic [COPY_FIELDS_WIDTH-1:0] copy_fields,
   output logic                         copy_tagged,
   output logic [HANDLE_WIDTH-1:0]      copy_handle,
   output logic                         copy_last,
@@ -486,32 +486,25 @@ module mre_slice
     read_isid <= walk_info.isid;
   end
 
-  // HEADER BUILD
-  logic [31:0]       bsa_low;
-  logic [15:0]       bsa_high;
-  logic [47:0]       header_bda;
-  logic [11:0]       rewrite_vid;
-  logic [2:0]        rewrite_pcp;
-  logic              rewrite_dei;
-  logic              rewrite_tagged;
-  logic              rewrite_parity_error;
-  logic [HEADER_WIDTH-1:0] header;
+  // HEADER FIELDS
+  // Only the header fields that vary leave the slice: B-DA without its fixed
+  // nibble, B-SA and the B-TAG TCI, which an untagged copy carries as well.
+  // The copy buffer adds the constants and builds the I-TAG from these.
+  logic [31:0]                  bsa_low;
+  logic [15:0]                  bsa_high;
+  logic [11:0]                  rewrite_vid;
+  logic [2:0]                   rewrite_pcp;
+  logic                         rewrite_dei;
+  logic                         rewrite_tagged;
+  logic                         rewrite_parity_error;
+  logic [COPY_FIELDS_WIDTH-1:0] fields;
 
-  assign header_bda = {read_nickname[19:16], 4'h3, read_nickname[15:0], read_isid};
   assign rewrite_vid = rewrite_read_data[REWRITE_VID_LSB +: 12];
   assign rewrite_pcp = rewrite_read_data[REWRITE_PCP_LSB +: 3];
   assign rewrite_dei = rewrite_read_data[REWRITE_DEI_BIT];
   assign rewrite_tagged = rewrite_read_data[REWRITE_TAGGED_BIT];
   assign rewrite_parity_error = ^rewrite_read_data;
-
-  always_comb begin
-    if (rewrite_tagged) begin
-      header = {header_bda, bsa_high, bsa_low, BTAG_TPID, rewrite_pcp, rewrite_dei, rewrite_vid,
-                ITAG_TPID, rewrite_pcp, rewrite_dei, 4'b0000, read_isid};
-    end else begin
-      header = {header_bda, bsa_high, bsa_low, ITAG_TPID, rewrite_pcp, rewrite_dei, 4'b0000, read_isid, 32'b0};
-    end
-  end
+  assign fields = {read_nickname, read_isid, bsa_high, bsa_low, rewrite_pcp, rewrite_dei, rewrite_vid};
 
   // COPY OUTPUT
   logic copy_clk;
@@ -539,16 +532,10 @@ module mre_slice
     .gated_clk (copy_clk)
   );
 
-  logic [HEADER_WIDTH-1:0] header_q;
-
   always_ff @(posedge copy_clk) begin
-    header_q <= header;
+    copy_fields <= fields;
     copy_handle <= read_handle;
   end
-
-  // Bits that every header shares come from constants, not from registers
-  // that start unknown.
-  assign copy_header = (header_q & ~HEADER_FIXED_MASK) | HEADER_FIXED_VALUE;
 
   // COUNTERS
   logic [31:0] copies;

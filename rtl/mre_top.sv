@@ -130,7 +130,7 @@ module mre_top
   logic [SLICES-1:0]             slice_copy_valid;
   logic [SLICES-1:0]             slice_copy_ready;
   logic [SLICES-1:0][3:0]        slice_copy_port;
-  logic [SLICES-1:0][HEADER_WIDTH-1:0] slice_copy_header;
+  logic [SLICES-1:0][COPY_FIELDS_WIDTH-1:0] slice_copy_fields;
   logic [SLICES-1:0]             slice_copy_tagged;
   logic [SLICES-1:0][HANDLE_WIDTH-1:0] slice_copy_handle;
   logic [SLICES-1:0]             slice_copy_last;
@@ -270,7 +270,7 @@ module mre_top
     .copy_valid     (slice_copy_valid[0]),
     .copy_ready     (slice_copy_ready[0]),
     .copy_port      (slice_copy_port[0]),
-    .copy_header    (slice_copy_header[0]),
+    .copy_fields    (slice_copy_fields[0]),
     .copy_tagged    (slice_copy_tagged[0]),
     .copy_handle    (slice_copy_handle[0]),
     .copy_last      (slice_copy_last[0]),
@@ -293,7 +293,7 @@ module mre_top
     .copy_valid     (slice_copy_valid[1]),
     .copy_ready     (slice_copy_ready[1]),
     .copy_port      (slice_copy_port[1]),
-    .copy_header    (slice_copy_header[1]),
+    .copy_fields    (slice_copy_fields[1]),
     .copy_tagged    (slice_copy_tagged[1]),
     .copy_handle    (slice_copy_handle[1]),
     .copy_last      (slice_copy_last[1]),
@@ -340,7 +340,7 @@ module mre_top
     .copy_valid     (slice_copy_valid[2]),
     .copy_ready     (slice_copy_ready[2]),
     .copy_port      (slice_copy_port[2]),
-    .copy_header    (slice_copy_header[2]),
+    .copy_fields    (slice_copy_fields[2]),
     .copy_tagged    (slice_copy_tagged[2]),
     .copy_handle    (slice_copy_handle[2]),
     .copy_last      (slice_copy_last[2]),
@@ -363,7 +363,7 @@ module mre_top
     .copy_valid     (slice_copy_valid[3]),
     .copy_ready     (slice_copy_ready[3]),
     .copy_port      (slice_copy_port[3]),
-    .copy_header    (slice_copy_header[3]),
+    .copy_fields    (slice_copy_fields[3]),
     .copy_tagged    (slice_copy_tagged[3]),
     .copy_handle    (slice_copy_handle[3]),
     .copy_last      (slice_copy_last[3]),
@@ -378,7 +378,7 @@ module mre_top
     .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[0]),
     .slice_port   (slice_copy_port[0]),
-    .slice_header (slice_copy_header[0]),
+    .slice_fields (slice_copy_fields[0]),
     .slice_tagged (slice_copy_tagged[0]),
     .slice_handle (slice_copy_handle[0]),
     .slice_last   (slice_copy_last[0]),
@@ -401,7 +401,7 @@ module mre_top
     .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[1]),
     .slice_port   (slice_copy_port[1]),
-    .slice_header (slice_copy_header[1]),
+    .slice_fields (slice_copy_fields[1]),
     .slice_tagged (slice_copy_tagged[1]),
     .slice_handle (slice_copy_handle[1]),
     .slice_last   (slice_copy_last[1]),
@@ -424,7 +424,7 @@ module mre_top
     .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[2]),
     .slice_port   (slice_copy_port[2]),
-    .slice_header (slice_copy_header[2]),
+    .slice_fields (slice_copy_fields[2]),
     .slice_tagged (slice_copy_tagged[2]),
     .slice_handle (slice_copy_handle[2]),
     .slice_last   (slice_copy_last[2]),
@@ -447,7 +447,7 @@ module mre_top
     .port_open_next (port_open_next),
     .slice_valid  (slice_copy_valid[3]),
     .slice_port   (slice_copy_port[3]),
-    .slice_header (slice_copy_header[3]),
+    .slice_fields (slice_copy_fields[3]),
     .slice_tagged (slice_copy_tagged[3]),
     .slice_handle (slice_copy_handle[3]),
     .slice_last   (slice_copy_last[3]),

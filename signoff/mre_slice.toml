@@ -32,11 +32,6 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x64"
 
-[[allow]]
-what = "constant_output"
-names = ["copy_header[24]", "copy_header[25]", "copy_header[26]", "copy_header[27]", "copy_header[68]", "copy_header[69]", "copy_header[71]", "copy_header[72]", "copy_header[73]", "copy_header[74]", "copy_header[75]", "copy_header[76]", "copy_header[77]", "copy_header[78]", "copy_header[79]", "copy_header[168]", "copy_header[169]", "copy_header[170]", "copy_header[171]"]
-reason = "header bits equal in every copy: the 4'h3 nibble of B-DA, the bits shared by the B-TAG and I-TAG TPIDs, and the zero I-TAG flag bits"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

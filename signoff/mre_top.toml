@@ -39,7 +39,7 @@ lib = { slow = "build/abstracts/mre_lookup/mre_lookup_SS.lib", typical = "build/
 [[allow]]
 what = "constant_output"
 names = ["copy0_header[24]", "copy0_header[25]", "copy0_header[26]", "copy0_header[27]", "copy0_header[68]", "copy0_header[69]", "copy0_header[71]", "copy0_header[72]", "copy0_header[73]", "copy0_header[74]", "copy0_header[75]", "copy0_header[76]", "copy0_header[77]", "copy0_header[78]", "copy0_header[79]", "copy0_header[168]", "copy0_header[169]", "copy0_header[170]", "copy0_header[171]", "copy1_header[24]", "copy1_header[25]", "copy1_header[26]", "copy1_header[27]", "copy1_header[68]", "copy1_header[69]", "copy1_header[71]", "copy1_header[72]", "copy1_header[73]", "copy1_header[74]", "copy1_header[75]", "copy1_header[76]", "copy1_header[77]", "copy1_header[78]", "copy1_header[79]", "copy1_header[168]", "copy1_header[169]", "copy1_header[170]", "copy1_header[171]", "copy2_header[24]", "copy2_header[25]", "copy2_header[26]", "copy2_header[27]", "copy2_header[68]", "copy2_header[69]", "copy2_header[71]", "copy2_header[72]", "copy2_header[73]", "copy2_header[74]", "copy2_header[75]", "copy2_header[76]", "copy2_header[77]", "copy2_header[78]", "copy2_header[79]", "copy2_header[168]", "copy2_header[169]", "copy2_header[170]", "copy2_header[171]", "copy3_header[24]", "copy3_header[25]", "copy3_header[26]", "copy3_header[27]", "copy3_header[68]", "copy3_header[69]", "copy3_header[71]", "copy3_header[72]", "copy3_header[73]", "copy3_header[74]", "copy3_header[75]", "copy3_header[76]", "copy3_header[77]", "copy3_header[78]", "copy3_header[79]", "copy3_header[168]", "copy3_header[169]", "copy3_header[170]", "copy3_header[171]"]
-reason = "each copy bus carries its slice's header, whose bits equal in every copy (the 4'h3 nibble of B-DA, the bits shared by the B-TAG and I-TAG TPIDs, and the zero I-TAG flag bits) are constants in the slice"
+reason = "header bits equal in every copy (the 4'h3 nibble of B-DA, the bits shared by the B-TAG and I-TAG TPIDs, and the zero I-TAG flag bits) are constants in the copy buffers, which rebuild the header from the fields that the slice sends"
 
 [[allow]]
 what = "unread_input"

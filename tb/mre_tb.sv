@@ -51,6 +51,9 @@ module mre_tb;
   localparam int TRANSFER_BOUND = 64;  // fab_clk cycles from address phase to the end of the data phase
   localparam int GATE_EDGE = 4;        // first core_clk edge after a core_rst_n fall with no transfer
   localparam int CLEAR_CYCLES = 256;
+  localparam int READY_EDGE = 264;     // core_clk edge after a core_rst_n rise at which desc_ready is first high
+  localparam int HUB_WAITS = 1;        // wait states of a transfer that the fabric side serves alone
+  localparam int RELEASE_WAITS = 2;    // the same, address phase at the first fab_clk edge after fab_rst_n rises
   localparam int DRAIN_SLACK = 16;     // copies per bus that may still follow a reported drain marker
 
   logic [127:0] op_mem [MAX_OPS];
@@ -476,6 +479,12 @@ module mre_tb;
     if (rst_window && edges_since_fall >= GATE_EDGE) begin
       if (desc_ready !== 1'b0) begin
         if (core_rst_n && released_edges >= CLEAR_CYCLES) begin
+          if (lookup_access_open())
+            $display("NOTE desc_ready count not checked: it rose at core_clk edge %0d after the core_rst_n rise, behind an access to the lookup that waited for the clear",
+                     released_edges + 1);
+          else if (released_edges + 1 != READY_EDGE)
+            fail($sformatf("desc_ready rose at core_clk edge %0d after the core_rst_n rise, expected edge %0d",
+                           released_edges + 1, READY_EDGE));
           rst_window = 0;
           startup = 0;
         end
@@ -552,6 +561,8 @@ module mre_tb;
   bit dp_valid = 0;
   int dp_slot = 0;
   longint dp_start = 0;
+  bit dp_after_release = 0;
+  bit release_edge = 0;
   bit data_sel = 0;
   bit prev_error_wait = 0;
   longint fcyc = 0;
@@ -590,6 +601,26 @@ module mre_tb;
     ahb_hsize <= q_flags[slot][F_SIZE] ? q_flags[slot][10:8] : 3'd2;
   endtask
 
+  // hub registers and the low word of a hash entry
+  function automatic bit fabric_served(input int slot);
+    logic [17:0] addr;
+    addr = q_addr[slot][17:0];
+    if (q_flags[slot][F_SIZE] && q_flags[slot][10:8] != 3'd2)
+      return 0;
+    if (addr == 18'h00000 || addr == 18'h00004 || addr == 18'h00008)
+      return 1;
+    return addr[17:14] == 4'b0100 && addr[2:0] == 3'b000 && q_op[slot] == OP_WRITE;
+  endfunction
+
+  // a hash or lookup register access in its data phase can hold desc_ready after the clear
+  function automatic bit lookup_access_open();
+    logic [17:0] addr;
+    if (!dp_valid)
+      return 0;
+    addr = q_addr[dp_slot][17:0];
+    return addr[17:12] == 6'h01 || (addr[17:14] == 4'b0100 && !fabric_served(dp_slot));
+  endfunction
+
   // COPIES and REWRITE_PARITY_ERRORS against the copies seen on the slice's bus
   task automatic check_bus_count(input logic [31:0] addr, input logic [31:0] data, input string what);
     int n;
@@ -613,7 +644,7 @@ module mre_tb;
     end
   endtask
 
-  task automatic complete(input int slot, input longint cycles);
+  task automatic complete(input int slot, input longint cycles, input bit after_release);
     logic [31:0] data;
     bit error;
     logic [15:0] flags;
@@ -628,6 +659,9 @@ module mre_tb;
       longest_transfer = cycles;
     if (!flags[F_UNBOUND] && cycles > TRANSFER_BOUND)
       fail($sformatf("%s took %0d fab_clk cycles", what, cycles));
+    if (!error && fabric_served(slot) && cycles - 1 != (after_release ? RELEASE_WAITS : HUB_WAITS))
+      fail($sformatf("%s: %0d wait states, expected %0d%s", what, cycles - 1, after_release ? RELEASE_WAITS : HUB_WAITS,
+                     after_release ? " with its address phase at the first fab_clk edge after fab_rst_n rises" : ""));
     if (error && !prev_error_wait)
       fail($sformatf("%s: ERROR without its first cycle", what));
     if (!error && prev_error_wait)
@@ -669,10 +703,11 @@ module mre_tb;
       prev_error_wait = 0;
       present_next();
     end else begin
+      release_edge = fab_reset_edges != 0;
       fab_reset_edges = 0;
       if (ahb_hready === 1'b1) begin
         if (dp_valid)
-          complete(dp_slot, fcyc - dp_start);
+          complete(dp_slot, fcyc - dp_start, dp_after_release);
         else if (data_sel && ahb_hresp !== 1'b0)
           fail("ERROR response to an IDLE transfer");
         dp_valid = 0;
@@ -681,6 +716,7 @@ module mre_tb;
           dp_valid = 1;
           dp_slot = ap_slot;
           dp_start = fcyc;
+          dp_after_release = release_edge;
           q_head++;
           transfer_count++;
           ahb_hwdata <= q_b[ap_slot];

@@ -1,2 +1,2 @@
 $a\
-set_false_path -to [get_ports copy_headr]
+set_false_path -to [get_ports copy_filds]
