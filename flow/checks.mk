@@ -99,8 +99,12 @@ check-flat-bad: $(estimate_inputs) tests/cases/flat_slow_slice.tcl
 .PHONY: check-clocks check-clocks-bad
 check-clocks: $(flat_inputs)
 	@mkdir -p $(CHECKS_DIR)
-	set -o pipefail; $(call flat_env,SS,func) $(STA) scripts/clock_targets.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/clock_targets.log | grep -v '^Warning'
+	set -o pipefail; judged=0; \
+	$(call flat_env,SS,func) $(STA) scripts/clock_targets.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/clock_targets.log | grep -v '^Warning' || judged=1; \
+	$(call flat_env,FF,func) $(STA) scripts/clock_targets.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/clock_targets.FF.log | grep -v '^Warning' || judged=1; \
+	exit $$judged
 
 check-clocks-bad: $(flat_inputs)
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -121,7 +125,9 @@ check-design-targets:
 	set -o pipefail; $(PYTHON) scripts/design_targets.py --lef $(design_lefs) $(design_levels) \
 	  | tee $(CHECKS_DIR)/design_targets.log
 
-check-design-targets-bad: tests/cases/design_targets_bad.sed
+# The plain band lies outside the floorplan's own rows, so it stays wider than
+# the limit whatever the floorplan of the latest top.
+check-design-targets-bad: tests/cases/design_targets_bad.sed tests/cases/design_targets_plain_band.sed
 	mkdir -p $(CHECKS_DIR)/bad
 	sed -f tests/cases/design_targets_bad.sed $(call latest_def,mre_slice) > $(CHECKS_DIR)/bad/mre_slice.def
 	if $(PYTHON) scripts/design_targets.py --lef $(design_lefs) \
@@ -133,6 +139,15 @@ check-design-targets-bad: tests/cases/design_targets_bad.sed
 	grep "MISS: mre_slice: hold buffers" $(CHECKS_DIR)/bad/design_targets.log
 	grep "MISS: mre_slice: SLVT cells" $(CHECKS_DIR)/bad/design_targets.log
 	@echo "design_targets refused the bad slice, as it must"
+	sed -f tests/cases/design_targets_plain_band.sed $(call latest_def,mre_top) > $(CHECKS_DIR)/bad/mre_top.def
+	if $(PYTHON) scripts/design_targets.py --lef $(design_lefs) \
+	  --level mre_top $(CHECKS_DIR)/bad/mre_top.def build/mre_top/1_synth.v \
+	  --level mre_slice $(call latest_def,mre_slice) build/mre_slice/1_synth.v \
+	  --level mre_lookup $(call latest_def,mre_lookup) build/mre_lookup/1_synth.v \
+	  > $(CHECKS_DIR)/bad/design_targets_plain_band.log 2>&1; then \
+	  echo "design_targets passed a top with a plain band"; exit 1; fi
+	grep "MISS: the widest plain top area" $(CHECKS_DIR)/bad/design_targets_plain_band.log
+	@echo "design_targets refused the plain band, as it must"
 
 # IR SUM
 ir_reports = $(foreach level,$(CHECK_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json)

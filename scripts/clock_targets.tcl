@@ -29,6 +29,10 @@ proc arrival {pin} {
   return [list $early $late]
 }
 
+proc lsum {values} {
+  return [tcl::mathop::+ 0.0 {*}$values]
+}
+
 proc spread {pins} {
   set early {}
   set late {}
@@ -107,6 +111,11 @@ proc measure {} {
   }
   dict set figures taps $tap_times
   dict set figures ports [spread [dict values $::port_clock_pins]]
+  set levels {}
+  dict for {name pin} $::port_clock_pins {
+    dict lappend levels [level_of $name] [expr {[lsum [arrival $pin]] / 2}]
+  }
+  dict set figures levels $levels
   set worst {}
   set worst_time -1e30
   foreach pin $::sinks {
@@ -136,6 +145,13 @@ set tap_late [lmap {name times} [dict get $derated taps] {lindex $times 1}]
 set tap_early [lmap {name times} [dict get $derated taps] {lindex $times 0}]
 set tap_derated [expr {[tcl::mathfunc::max {*}$tap_late] - [tcl::mathfunc::min {*}$tap_early]}]
 
+puts "\nport registers by level at $corner, nominal arrival (ps)"
+puts [format "%-10s %9s %9s %9s %9s" level registers earliest mean latest]
+dict for {name arrivals} [dict get $nominal levels] {
+  puts [format "%-10s %9d %9.1f %9.1f %9.1f" $name [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+    [expr {[lsum $arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 lassign [dict get $nominal ports] first last
 set port_nominal [expr {$last - $first}]
 lassign [dict get $derated ports] first last
@@ -152,6 +168,11 @@ puts [format "%-36s %9.1f %9.1f %9s" "insertion delay ([llength $sinks] clock pi
   $insertion_nominal $insertion_derated "595 der"]
 puts "latest clock pin: $insertion_pin ([level_of $insertion_pin])"
 
+# The limits hold at SS. At FF the figures are printed beside them.
+if {$corner ne "SS"} {
+  puts "clock_targets: $corner printed, judged at SS only"
+  exit 0
+}
 if {$tap_skew > $tap_limit} {
   miss [format "tap skew %.1f ps nominal, over %.0f" $tap_skew $tap_limit]
 }

@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+from itertools import groupby
 from pathlib import Path
 
 HOLD_SHARE_LIMIT = 10.0
@@ -61,7 +62,7 @@ def read_def(path):
         if words[0] != "-":
             stop(f"{path}: unparsed component '{entry.strip()[:60]}'")
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
-        location = (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None
+        location = (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None
         components.append((words[1], words[2], location))
     rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
     if not rows:
@@ -84,6 +85,59 @@ def area_of(master, sizes, path):
     return width * height
 
 
+def footprint(master, location, sizes, scale, path):
+    area_of(master, sizes, path)
+    width, height = sizes[master]
+    if location[2] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (location[0], location[1], location[0] + round(width * scale), location[1] + round(height * scale))
+
+
+def widest_plain_area(core, blocks):
+    """The core is cut at every edge of a partition or logic cell into a grid whose cells are each wholly
+    occupied or wholly plain, and the largest empty rectangles of that grid are found row by row from a
+    height histogram. The width of a plain area is the narrow side of its rectangle, and the widest one
+    is returned as (width, area, (x0, y0, x1, y1)) in database units."""
+    x_min, y_min, x_max, y_max = core
+    inside = []
+    for x0, y0, x1, y1 in blocks:
+        x0, y0, x1, y1 = max(x0, x_min), max(y0, y_min), min(x1, x_max), min(y1, y_max)
+        if x0 < x1 and y0 < y1:
+            inside.append((x0, y0, x1, y1))
+    xs = sorted({x_min, x_max} | {block[0] for block in inside} | {block[2] for block in inside})
+    ys = sorted({y_min, y_max} | {block[1] for block in inside} | {block[3] for block in inside})
+    column = {x: i for i, x in enumerate(xs)}
+    row = {y: i for i, y in enumerate(ys)}
+
+    # OCCUPIED GRID CELLS
+    plain = [bytearray(b"\x01") * (len(xs) - 1) for _ in range(len(ys) - 1)]
+    for x0, y0, x1, y1 in inside:
+        first, last = column[x0], column[x1]
+        taken = bytes(last - first)
+        for r in range(row[y0], row[y1]):
+            plain[r][first:last] = taken
+
+    # LARGEST RECTANGLES ABOVE EACH ROW
+    best = (0, 0, None)
+    heights = [0] * (len(xs) - 1)
+    for r in range(len(ys) - 1):
+        step = ys[r + 1] - ys[r]
+        heights = [height + step if free else 0 for height, free in zip(heights, plain[r])]
+        stack = []
+        start = 0
+        for height, run in groupby(heights + [0]):
+            left = start
+            while stack and stack[-1][1] > height:
+                left, top = stack.pop()
+                width = xs[start] - xs[left]
+                if (min(width, top), width * top) > best[:2]:
+                    best = (min(width, top), width * top, (xs[left], ys[r + 1] - top, xs[start], ys[r + 1]))
+            if height and (not stack or stack[-1][1] < height):
+                stack.append((left, height))
+            start += sum(1 for _ in run)
+    return best
+
+
 def synthesis_area(netlist, sizes):
     """Cell area of the synthesised netlist, each flop at the size of its scan twin."""
     area = 0.0
@@ -103,6 +157,7 @@ site_height = 0.270
 totals = {"cells": 0, "slvt": 0, "area": 0.0, "hold": 0.0}
 top_components = None
 top_scale = None
+top_rows = None
 
 print(f"{'level':<11} {'cells':>7} {'SLVT %':>7} {'cell um2':>9} {'hold':>5} {'hold um2':>9} {'hold %':>7}  database")
 for name, def_path, synth in args.level:
@@ -144,7 +199,7 @@ for name, def_path, synth in args.level:
             miss(f"{name}: the outline holds the synthesised cells and macros at {outline:.1f}%, "
                  f"not {UTILIZATION[name]:g}% within {UTILIZATION_MARGIN:g} point")
     if name == "mre_top":
-        top_components, top_scale = components, scale
+        top_components, top_scale, top_rows = components, scale, rows
 
 print(f"{'whole':<11} {totals['cells']:>7} {100.0 * totals['slvt'] / totals['cells']:>7.1f} {totals['area']:>9.1f} "
       f"{'':>5} {totals['hold']:>9.1f} {100.0 * totals['hold'] / totals['area']:>7.2f}  (four slices counted)")
@@ -158,9 +213,9 @@ for inst, master, location in top_components:
     if master in ("mre_slice", "mre_lookup"):
         if location is None:
             stop(f"partition {inst} is not placed in the top")
-        area_of(master, sizes, "the partitions' LEF")
-        width, height = sizes[master]
-        partitions.append((location[0], location[0] + width, location[1], location[1] + height, inst))
+        outline = footprint(master, location, sizes, top_scale, "the partitions' LEF")
+        west, south, east, north = (value / top_scale for value in outline)
+        partitions.append((west, east, south, north, inst))
 if len(partitions) != 5:
     stop(f"the top places {len(partitions)} partitions, expected 5")
 partitions.sort()
@@ -174,6 +229,31 @@ for west, east in zip(partitions, partitions[1:]):
         miss(f"the channel between {west[4]} and {east[4]} is {width:.3f} um, over {CHANNEL_LIMIT:g} um")
     if width < 0:
         miss(f"{west[4]} and {east[4]} overlap")
+
+# PLAIN TOP AREAS
+# Every region of the top's core without a partition or a logic cell, also
+# beside the partitions, such as a band between a partition and the core edge.
+blocks = []
+for inst, master, location in top_components:
+    if PHYSICAL.match(master):
+        continue
+    if location is None:
+        stop(f"{inst} is not placed in the top")
+    blocks.append(footprint(master, location, sizes, top_scale, "the top's DEF"))
+row_height = round(site_height * top_scale)
+core = (min(int(row[1]) for row in top_rows), min(int(row[2]) for row in top_rows),
+        max(int(row[1]) + int(row[3]) * int(row[5]) for row in top_rows), max(int(row[2]) for row in top_rows) + row_height)
+narrow, _, rectangle = widest_plain_area(core, blocks)
+if rectangle is None:
+    stop("the top's core has no plain area at all, not even a channel")
+x0, y0, x1, y1 = (value / top_scale for value in rectangle)
+print("\nA plain top area is a region of the top's core that holds neither a partition nor a logic cell (taps, fill and decap do not count).")
+print("The core is cut at every edge of a partition or logic cell into a grid, and the width of a plain area is the narrow side "
+      "of its empty grid rectangle, exact to the database unit.")
+print(f"widest plain area       {narrow / top_scale:8.3f}  x {x0:.3f} to {x1:.3f}, y {y0:.3f} to {y1:.3f} um ({x1 - x0:.3f} x {y1 - y0:.3f} um)")
+if narrow / top_scale > CHANNEL_LIMIT:
+    miss(f"the widest plain top area is {narrow / top_scale:.3f} um wide, over {CHANNEL_LIMIT:g} um, "
+         f"at x {x0:.3f} to {x1:.3f}, y {y0:.3f} to {y1:.3f} um")
 
 if misses:
     print(f"design_targets: FAILED with {len(misses)} misses")

@@ -71,6 +71,106 @@ dict for {key text} $worst_path {
   puts "worst $key: $text"
 }
 
+# PATH REPORTS
+# The worst paths of each kind go to a report beside the log: between the
+# top and the partitions both ways, between partitions, and within the top.
+# The report takes no part in the verdict, which is copied to its end. A
+# bad-input case writes its report apart from the design's.
+if {[info exists ::env(FLAT_REPORT_DIR)] && $::env(FLAT_REPORT_DIR) ne ""} {
+  set report_dir $::env(FLAT_REPORT_DIR)
+} elseif {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  set report_dir build/checks/bad/[file rootname [file tail $::env(CASE)]]
+} else {
+  set report_dir build/checks/flat
+}
+file mkdir $report_dir
+set report_file $report_dir/$corner.$mode.paths.rpt
+set report [open $report_file w]
+puts $report "flat timing paths at $corner in $mode mode, [expr {$::env(CLOCK_TREE) ? "clocks propagated" : "ideal clocks"}]"
+dict for {level dir} $levels {
+  puts $report "$level: $dir/layout/final.v, $dir/parasitics/$corner.spef"
+}
+
+set partition_inputs {}
+set partition_outputs {}
+dict for {instance master} $partitions {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin lib_pin_name] in {core_clk fab_clk}} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend partition_inputs $pin
+    } else {
+      lappend partition_outputs $pin
+    }
+  }
+}
+set top_registers {}
+set partition_registers {}
+set unclocked 0
+set register_count 0
+foreach cell [all_registers -cells] {
+  if {[level_of $cell] eq "top"} {
+    lappend top_registers $cell
+  } else {
+    lappend partition_registers $cell
+  }
+  foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+    incr register_count
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+      incr unclocked
+    }
+  }
+}
+# In shift mode the timer passes no clock through a clock gate whose scan
+# enable is held at 1, so the registers behind the gates are counted here.
+puts $report "registers without a clock arrival: $unclocked of $register_count clock pins (their paths are not timed)"
+
+set path_count 10
+set kinds [list \
+  "top to partition" [list -from [concat [all_inputs] $top_registers] -through $partition_inputs] \
+  "partition to top" [list -through $partition_outputs -to [concat [all_outputs] $top_registers]] \
+  "partition to partition" [list -through $partition_outputs -to $partition_registers] \
+  "within the top" [list -from [concat [all_inputs] $top_registers] -to [concat [all_outputs] $top_registers]]]
+foreach {kind selection} $kinds {
+  foreach side {setup hold} delay {max min} {
+    set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count $path_count \
+      -endpoint_path_count 1 -sort_by_slack]
+    set paths [lrange $paths 0 [expr {$path_count - 1}]]
+    puts $report "\n[string toupper $kind], $side: [llength $paths] worst paths, one an endpoint"
+    if {[llength $paths] == 0} {
+      puts $report "no path"
+      continue
+    }
+    puts $report [format "%10s  %s" "slack ps" "startpoint -> endpoint"]
+    foreach path $paths {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      puts $report [format "%10.1f  %s %s -> %s %s" [get_property $path slack] \
+        [level_of $start] [get_full_name $start] [level_of $end] [get_full_name $end]]
+    }
+    # The timer's reports bypass with_output_to_variable, so the string
+    # redirection takes the worst path's report.
+    sta::redirect_string_begin
+    report_checks {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -fields {input_pin hierarchical_pins} -digits 1
+    puts $report "\nworst $kind $side path:\n[sta::redirect_string_end]"
+  }
+}
+
+if {[llength $misses] > 0} {
+  set verdict "flat_timing: $corner $mode FAILED with [llength $misses] misses"
+} else {
+  set verdict "flat_timing: $corner $mode passed"
+}
+puts $report ""
+foreach text $misses {
+  puts $report "MISS: $text"
+}
+puts $report $verdict
+close $report
+
 if {[llength $misses] > 0} {
   puts "flat_timing: $corner $mode FAILED with [llength $misses] misses"
   exit 1
