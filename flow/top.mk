@@ -79,9 +79,25 @@ build/mre_top/3_pdn.odb: build/mre_top/2_floorplan.odb $(call stamp,mre_top-pdn)
 build/mre_top/4_place.odb: build/mre_top/3_pdn.odb $(call stamp,mre_top-place)
 	$(call run_top_stage,top_place,4_place)
 
+# STATIC DROP ESTIMATE
+# The grid is judged on the placed database, before the tree and routing.
+# Each partition carries the power of its own sign-off run.
+SLICE_MW ?= 20.0
+LOOKUP_MW ?= 52.1
+build/mre_top/%.ir.rpt: build/mre_top/%.odb flow/scripts/top_ir.tcl
+	IR_STAGE=$* SLICE_MW=$(SLICE_MW) LOOKUP_MW=$(LOOKUP_MW) $(call run_top_stage,top_ir,$*.ir)
+
 .PHONY: mre_top-place mre_top-views
 mre_top-views: $(foreach p,$(TOP_PARTITIONS),$(p)-views)
 mre_top-place: mre_top-views build/mre_top/4_place.odb
+
+# GRID PICTURE
+# The bump pads, which are the block's supply pins, over the partitions and
+# the M6 pairs that feed them. The M8 and M9 mesh would cover the whole strip.
+build/mre_top/3_pdn.png: build/mre_top/3_pdn.odb flow/scripts/layout_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(call cell_lefs,mre_top) $(abspath $(view_lefs))" klayout -zz \
+	  -rd def_file=build/mre_top/3_pdn.def -rd image_file=$@ -rd layers="M9.PIN M5.OBS M6 OUTLINE" \
+	  -r flow/scripts/layout_image.py
 
 # LAYOUT PICTURE
 # KLayout reads LEF paths from the DEF's folder, so the partitions' LEFs are

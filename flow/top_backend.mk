@@ -1,10 +1,17 @@
 # TOP LEVEL BACK END
 # Clock tree, routing, fill and the merged GDS of mre_top. The top's own
 # registers are built to the latency that every level reaches at its port
-# registers, so the levels share these settings with the partitions.
-PORT_LATENCY ?= 330
-HOLD_MARGIN ?= 8
-top_clock_env = PORT_LATENCY=$(PORT_LATENCY) HOLD_MARGIN=$(HOLD_MARGIN)
+# registers, and share the hold margin with the partitions (flow.mk).
+# The top's tree spans the strip and falls only to 0.6 of its SS latency at
+# FF, against 0.53 for the partitions' trees, so one latency cannot meet them
+# at both corners. The top's target is set 26 ps under the partitions', so
+# that its port registers come a little early at SS and a little late at FF
+# instead of 17 ps late at SS and 36 ps late at FF, as with the shared
+# target (run 2026-12-22-top-12, sign-off arrivals). In run 2026-12-22-top-14
+# the tree alone already brought them to 305 ps mean at SS, so this target
+# added no padding; it keeps a faster tree from being padded back.
+TOP_PORT_LATENCY := 274
+top_clock_env = PORT_LATENCY=$(TOP_PORT_LATENCY) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(eval $(call stamp_rule,mre_top-cts,flow/scripts/top_load.tcl flow/scripts/top_corners.tcl flow/scripts/top_htree.tcl flow/scripts/top_cts.tcl))
 $(eval $(call stamp_rule,mre_top-route,flow/scripts/top_corners.tcl flow/scripts/top_route.tcl))

@@ -19,7 +19,8 @@ view.add_missing_layers()
 
 # Supply rails and straps would hide the placement, so only cell pins, macro
 # bodies, partition pins and the outline are drawn.
-shown = ("M1.PIN", "M4.OBS", "M5.PIN", "OUTLINE")
+# The picture of the power grid names its own layers.
+shown = tuple(globals().get("layers", "M1.PIN M4.OBS M5.PIN OUTLINE").split())
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current()

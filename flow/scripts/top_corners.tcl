@@ -145,10 +145,10 @@ proc port_registers {} {
   return [lsort [dict keys $found]]
 }
 
-# Latency of the top's core registers from the top tap, nominal at SS.
-proc register_latencies {registers} {
+# Latency of the top's core registers from the top tap, nominal.
+proc register_latencies {registers {corner SS}} {
   sta::worst_slack_cmd max
-  set tap [lindex [dict get [tap_arrivals SS] top] 0]
+  set tap [lindex [dict get [tap_arrivals $corner] top] 0]
   set latencies {}
   foreach name $registers {
     set inst [$::block findInst $name]
@@ -156,7 +156,7 @@ proc register_latencies {registers} {
     if {$clock eq "NULL"} {
       continue
     }
-    if {[catch {rising_arrivals [iterm_name $clock] SS} arrival]} {
+    if {[catch {rising_arrivals [iterm_name $clock] $corner} arrival]} {
       continue
     }
     lappend latencies [expr {[lindex $arrival 0] - $tap}]
@@ -220,9 +220,19 @@ proc report_stage {stage} {
   if {[$::block findNet clk_tap_top] ne "NULL"} {
     lassign [write_skew_report $::build_dir/$stage.htree_skew.rpt $stage] skew derated
     puts $report [format "tap skew %.1f ps nominal, %.1f ps derated" $skew $derated]
-    lassign [summary [register_latencies [port_registers]]] count mean low high
-    puts $report [format "top port registers: %d, latency from the top tap %.1f ps mean, %.1f to %.1f" $count $mean $low $high]
-    puts [format "Latency %s: %d top port registers at %.1f ps mean from the tap (%.1f to %.1f)" $stage $count $mean $low $high]
+    set registers [port_registers]
+    foreach corner {SS FF} {
+      lassign [summary [register_latencies $registers $corner]] count mean low high
+      puts $report [format "top port registers at %s: %d, latency from the top tap %.1f ps mean, %.1f to %.1f" \
+        $corner $count $mean $low $high]
+      puts [format "Latency %s %s: %d top port registers at %.1f ps mean from the tap (%.1f to %.1f)" \
+        $stage $corner $count $mean $low $high]
+    }
+    set taps {}
+    foreach corner {SS FF} {
+      lappend taps $corner {*}[lmap {name value} [tap_arrivals $corner] {format "%s %.1f" $name [lindex $value 0]}]
+    }
+    puts $report "tap arrivals: $taps"
   }
   close $report
   report_checks -path_delay max -corner SS -group_path_count 5 -sort_by_slack -digits 1 -fields {slew cap} > $::build_dir/$stage.setup.rpt

@@ -43,8 +43,12 @@ make_clock_net clk_top_gates $gate_root $gate_clocks
 set tree_nets [concat clk_top_registers clk_top_gates $gated_nets fab_clk]
 puts "Top tree: [llength $gate_clocks] clock gates, [llength $register_clocks] registers on the tap"
 
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" -sink_clustering_enable -apply_ndr none
+# The tree's buffers are RVT. The top's tree spans the strip and has more
+# wire than a partition's, which keeps its FF latency high against SS; RVT
+# buffers slow down more at SS than LVT ones and bring the two corners'
+# ratio closer to the partitions' (0.59 against 0.61, runs record).
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_R \
+  -buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R" -sink_clustering_enable -apply_ndr none
 join_fences
 legalise_in_fences
 estimate_parasitics -placement
@@ -59,6 +63,7 @@ estimate_parasitics -placement
 set latency_target $::env(PORT_LATENCY)
 set pad_cell BUFx2_ASAP7_75t_$primary_tag
 set pad_step 24.0
+set leaf_pad_cell BUFx4f_ASAP7_75t_$primary_tag
 
 proc leaf_latencies {} {
   set tap [lindex [dict get [tap_arrivals SS] top] 0]
@@ -93,7 +98,10 @@ proc pad_leaf {net} {
         lappend clocks [iterm_name $iterm]
       }
     }
-    insert_buffer -buffer_cell $::pad_cell -load_pins [get_pins $clocks] -location [list $x $y] -buffer_name clock_pad
+    # A pad that drives clock pins itself is sized to them, or a clock gate's
+    # registers behind a BUFx2 break the clock-pin slew limit.
+    set cell [expr {[llength $clocks] > 4 ? $::leaf_pad_cell : $::pad_cell}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $clocks] -location [list $x $y] -buffer_name clock_pad
   }
 }
 
@@ -207,7 +215,7 @@ report_stage 5_cts.before_repair
 # the placement estimate.
 buffer_ports -outputs
 join_fences
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 100
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_hold
 join_fences

@@ -88,9 +88,13 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 # A band holds its logic at 60% of its rows, after the halo that keeps it
 # clear of the partitions. Each copy buffer has the column under its slice,
 # the channels staying empty down to the core edge, so the largest buffer
-# sets the south band. The north band is at least 20 rows, which holds one
-# pair of M6 supply straps and the pins' escapes.
+# sets the south band. Under the lookup the band holds only the reset
+# pipeline, so the band, halo included, is held to the specification's 12 um
+# for a plain top channel, and the buffers fill their columns more densely.
+# The north band is at least 20 rows, which holds one pair of M6 supply
+# straps and the pins' escapes.
 set band_utilization 0.60
+set plain_channel_max 12.0
 set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
 set column_width $slice_width
 set copy_area 0.0
@@ -98,7 +102,9 @@ foreach index {0 1 2 3} {
   set copy_area [expr {max($copy_area, [dict get $area copy$index])}]
 }
 set south_rows [expr {int(ceil($copy_area / $band_utilization / $column_width / $row_height))}]
+set south_rows [expr {min($south_rows, int(floor(($plain_channel_max - $halo_y) / $row_height + 1e-9)))}]
 set south_height [expr {$south_rows * $row_height + $halo_y}]
+set copy_utilization [expr {$copy_area / ($column_width * $south_rows * $row_height)}]
 
 set lookup_width [microns [[[lindex $lookup 0] getMaster] getWidth]]
 set pair_width [expr {2 * $slice_width + $channel}]
@@ -112,7 +118,7 @@ set north_height [expr {$north_rows * $row_height + $halo_y}]
 set core_bottom $margin_y
 set partition_y [expr {$core_bottom + $south_height}]
 while {abs(round($partition_y / 0.048) * 0.048 - $partition_y) > 1e-6} {
-  set partition_y [expr {$partition_y + $row_height}]
+  set partition_y [expr {$partition_y - $row_height}]
 }
 set south_height [expr {$partition_y - $core_bottom}]
 set core_top_min [expr {$partition_y + $partition_height + $north_height}]
@@ -153,6 +159,7 @@ dict for {place sum} $area {
 puts $outline [format "flops %d" $flops]
 puts $outline [format "band_utilization %.2f" $band_utilization]
 puts $outline [format "south_band_um %.3f" $south_height]
+puts $outline [format "copy_utilization %.2f" $copy_utilization]
 puts $outline [format "north_band_um %.3f" $north_height]
 puts $outline [format "core_um %.3f x %.3f" $core_width [expr {$core_top - $core_bottom}]]
 puts $outline [format "die_um %.3f x %.3f" $die_width $die_height]
@@ -200,11 +207,10 @@ set lookup_right [lindex [dict get $column [[lindex $lookup 0] getName]] 1]
 fence west [dict get $placements west] $core_left $north_bottom [lindex [dict get $column u_slice1] 1] $core_top
 fence centre [dict get $placements centre] $lookup_left $north_bottom $lookup_right $core_top
 
-# The south band under the lookup holds only the reset pipeline, in a box at
-# mid-strip. The rest of it stays free for later hold and clock buffers.
-set reset_half_width 10.8
-fence reset [dict get $placements reset] [expr {$centre_x - $reset_half_width}] $core_bottom \
-  [expr {$centre_x + $reset_half_width}] $south_top
+# The south band under the lookup holds the reset pipeline at mid-strip,
+# and its fence spans the lookup's column, so that the repeaters of the long
+# nets from the reset pipeline and between the copy buffers stay in place.
+fence reset [dict get $placements reset] $lookup_left $core_bottom $lookup_right $south_top
 fence east [dict get $placements east] [lindex [dict get $column u_slice2] 0] $north_bottom $core_right $core_top
 
 # CLOCK ENTRY

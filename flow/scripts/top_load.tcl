@@ -30,6 +30,10 @@ proc check_top_constraints {} {
 # are. Joining by place alone left a placer's buffer on the east
 # station's job broadcast in the centre fence, 82 um west of its driver,
 # and the extracted path missed setup by 114.8 ps (run 2026-12-22-top-9).
+# Under the lookup only the reset fence lies in the south band, so a cell
+# placed there keeps it: joined by its nets, a repeater of a long reset or
+# copy-valid net was moved 100 um and more into a copy buffer's fence, and
+# its wire took 280 ps at SS.
 proc fence_by_nets {inst} {
   set counts [dict create]
   foreach iterm [$inst getITerms] {
@@ -68,6 +72,15 @@ proc join_fences {} {
       continue
     }
     set home [fence_by_nets $inst]
+    if {[$inst isPlaced]} {
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        lassign $box region x1 y1 x2 y2
+        if {[$region getName] eq "reset" && $x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+          set home $region
+        }
+      }
+    }
     if {$home eq "NULL" && [$inst isPlaced]} {
       lassign [$inst getLocation] x y
       set nearest Inf
