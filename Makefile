@@ -33,6 +33,14 @@ include flow/top_backend.mk
 include flow/checks.mk
 include flow/sims.mk
 
+# HAND-OFF
+# make handoff writes every view of each level into build/handoff (GDS, LEF,
+# Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), the partitions'
+# port budgets and the flat timing reports, and lists them in MANIFEST.txt.
+# HANDOFF_SOURCE names another folder of routed databases and sign-off
+# outputs laid out as build/, and HANDOFF_DIR another output folder.
+include flow/handoff.mk
+
 # SIGN-OFF
 # Every level to GDS, then the sign-off command on every level and the
 # project's own checks. It takes hours and runs outside CI.
