@@ -112,3 +112,40 @@ Both partitions signed off
      - routed with no violation; setup +11.4 ps at SS, hold +6.4 ps at FF; clock-pin slew at TT 58.74 ps against 60. Sign-off (with ``--record``): SIGNOFF PASS
 
 The lookup was built twice from the floorplan in this pass, before and after a change to the flow's make file, and its final database came out bit for bit the same both times. A trial of the slice change in a scratch folder, from a placement of the earlier flow, ended at +14.0 ps; the database of ``2026-12-22-slice-10`` is the one built from the floorplan.
+
+Narrowed copy port and hold cells
+---------------------------------
+
+The slice's copy port was narrowed to the 108 header fields that the top keeps (design review DR-33), and both partitions were built again from synthesis. The slice keeps its outline of the freeze, 65.232 x 74.0 um: synthesised at 54% utilization alone, the narrowed slice came out 0.864 um narrower, and the flow now holds its core width (``MIN_CORE_WIDTH_mre_slice``). Figures are from each run's ``6_final`` report.
+
+The first slice had hold buffers on 10.28% of its cell area, over the specification's limit under 10%. A count by the cell each buffer feeds found 1,795 of its 2,266 hold buffers on scan paths, from a flop's QN to the next flop's SI, where the stitch order by location leaves a few picoseconds to find on each. The skew between the two flops of a scan pair did not explain them: 626 buffers sat on pairs whose clocks arrive within 2.5 ps of each other. The repair takes one cell for all its buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold repair cells
+     - result
+   * - ``2026-12-22-slice-11``
+     - buffers (BUFx2 and up)
+     - setup +23.9 ps at SS, hold +5.7 ps at FF; hold buffers 2,266 cells, 165.2 um2, 10.28% of 1,607.3 um2
+   * - ``2026-12-22-lookup-15``
+     - buffers
+     - the same database as ``2026-12-22-lookup-14``: setup +41.0 ps, hold +5.0 ps, hold buffers 5.51%
+   * - ``2026-12-22-slice-12``
+     - HB1xp67 to HB4xp67 freed, as at the top
+     - the repair took HB4xp67 for every buffer: 1,582 cells, 161.5 um2, 10.07%; setup +22.6 ps, hold +7.5 ps
+   * - ``2026-12-22-lookup-16``
+     - HB1xp67 to HB4xp67
+     - setup +42.9 ps, hold +3.8 ps, hold buffers 4.62%
+   * - scratch, from the placement of ``2026-12-22-slice-12``
+     - HB1xp67 alone
+     - at global route 2,125 cells, 123.9 um2, 7.91%; setup +22.5 ps, hold +11.7 ps
+   * - ``2026-12-22-slice-13``
+     - HB1xp67 alone
+     - setup +37.4 ps at SS, hold +2.9 ps at FF; hold buffers 2,130 cells, 124.2 um2, 7.93% of 1,566.1 um2. Sign-off (with ``--record``): SIGNOFF PASS
+   * - ``2026-12-22-lookup-17``
+     - HB1xp67 alone
+     - setup +39.3 ps at SS, hold +2.5 ps at FF; hold buffers 1,077 cells, 62.8 um2, 4.20%. Sign-off (with ``--record``): SIGNOFF PASS
+
+Both sign-off runs read hold within 3 ps of zero at FF (slice +2.856 ps, lookup +2.128 ps), against +6.4 and +5.0 ps before. The flow repairs hold at global route to a 12 ps margin and not again after detailed routing; the smaller cell leaves less over the margin on each path. The top trial of HB1xp67 alone (scratch, from the placement of ``2026-12-22-top-15``) stopped at the repair's buffer limit with -83.9 ps of hold left at FF, since the top's deficits run to tens of picoseconds, so the top keeps all four delay cells.

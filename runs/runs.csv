@@ -49,3 +49,9 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-top-11,mre_top,GDS,-0.6,-0.6,9.0,0,0,3098.3,top-back-end.rst
 2026-12-22-top-12,mre_top,GDS and sign-off,7.6,0.0,9.0,0,0,3102.2,top-back-end.rst
 2026-12-22-top-13,mre_top,GDS (scratch folder; not kept),-760.7,-4755.6,-12.6,0,0,3140.8,top-back-end.rst
+2026-12-22-slice-11,mre_slice,GDS (narrowed copy port; hold buffers 10.28%),23.9,0.0,5.7,0,0,1607.3,partition-closure.rst
+2026-12-22-lookup-15,mre_lookup,GDS (same as lookup-14),41.0,0.0,5.0,0,0,1514.9,partition-closure.rst
+2026-12-22-slice-12,mre_slice,GDS (hold repair with HB1xp67 to HB4xp67; 10.07%),22.6,0.0,7.5,0,0,1603.5,partition-closure.rst
+2026-12-22-lookup-16,mre_lookup,GDS (hold repair with HB1xp67 to HB4xp67),42.9,0.0,3.8,0,0,1501.2,partition-closure.rst
+2026-12-22-slice-13,mre_slice,GDS and sign-off (hold repair with HB1xp67; 7.93%),37.4,0.0,2.9,0,0,1566.1,partition-closure.rst
+2026-12-22-lookup-17,mre_lookup,GDS and sign-off (hold repair with HB1xp67),39.3,0.0,2.5,0,0,1494.3,partition-closure.rst

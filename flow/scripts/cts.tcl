@@ -337,7 +337,7 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+repair_hold HB1xp67_ASAP7_75t_*
 detailed_placement
 optimize_mirroring
 if {[llength $stages] > 0} {

@@ -235,3 +235,29 @@ proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
 }
+
+# HOLD REPAIR
+# The delay cells HB1xp67 to HB4xp67, which the platform's list of cells not
+# to use bars, are allowed for hold repair alone. The repair takes one cell
+# for all its buffers, the one that it rates best, so the caller names
+# which. Most of a partition's hold buffers sit on the scan paths, from a
+# flop's QN to the next flop's SI, and each needs only a few picoseconds:
+# with BUFx2 the slice's 1,795 scan-path buffers brought its hold cells to
+# 10.28% of its cell area, against the specification's limit under 10%;
+# with all four delay cells free it took HB4xp67 everywhere and 10.07%; with
+# HB1xp67 alone, 7.91% after global route (this pass's slice runs, the last
+# in a scratch folder from the same placement). The top's deficits are
+# larger, and it frees all four. Repair keeps 10 ps of setup slack on the
+# paths it delays. Where it stops at its buffer limit (RSZ-0060) the stage
+# goes on, and the stage report shows the hold slack that is left.
+proc repair_hold {{cells HB*xp67_ASAP7_75t_*}} {
+  set delay_cells [get_lib_cells $cells]
+  unset_dont_use $delay_cells
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10 -max_buffer_percent 30} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at the buffer limit: $message"
+  }
+  set_dont_use $delay_cells
+}

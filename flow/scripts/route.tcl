@@ -46,7 +46,7 @@ if {$stage eq "5_grt"} {
   estimate_parasitics -global_routing
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
+  repair_hold HB1xp67_ASAP7_75t_*
   # The detailed router's pin access, when loaded here, crashed on the
   # lookup as repair updated the routes (signal 11 in
   # FlexPA::updateDirtyInsts). It is left to the detailed route, and every
