@@ -20,8 +20,10 @@ $(eval $(call stamp_rule,mre_top-final,flow/scripts/top_corners.tcl flow/scripts
 
 # CLOCK TREE
 # The H-tree and the top's tree are timed against the partitions' views at
-# SS and FF, so a new view rebuilds the tree.
-build/mre_top/5_cts.odb: build/mre_top/4_place.odb $(call view_libs,SS) $(call view_libs,FF) $(call stamp,mre_top-cts)
+# SS and FF, so a new view rebuilds the tree. The top's branch is tuned on
+# the partitions' port-register latencies, read from their final reports.
+build/mre_top/5_cts.odb: build/mre_top/4_place.odb $(call view_libs,SS) $(call view_libs,FF) $(call stamp,mre_top-cts) \
+  $(foreach p,$(TOP_PARTITIONS),build/$(p)/6_final.rpt)
 	$(top_clock_env) $(call run_top_stage,top_cts,5_cts)
 
 # ROUTING

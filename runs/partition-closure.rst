@@ -118,7 +118,7 @@ Narrowed copy port and hold cells
 
 The slice's copy port was narrowed to the 108 header fields that the top keeps (design review DR-33), and both partitions were built again from synthesis. The slice keeps its outline of the freeze, 65.232 x 74.0 um: synthesised at 54% utilization alone, the narrowed slice came out 0.864 um narrower, and the flow now holds its core width (``MIN_CORE_WIDTH_mre_slice``). Figures are from each run's ``6_final`` report.
 
-The first slice had hold buffers on 10.28% of its cell area, over the specification's limit under 10%. A count by the cell each buffer feeds found 1,795 of its 2,266 hold buffers on scan paths, from a flop's QN to the next flop's SI, where the stitch order by location leaves a few picoseconds to find on each. The skew between the two flops of a scan pair did not explain them: 626 buffers sat on pairs whose clocks arrive within 2.5 ps of each other. The repair takes one cell for all its buffers.
+The first slice had hold buffers on 10.28% of its cell area, over the specification's limit under 10%. A count by the cell each buffer feeds found 1,795 of its 2,266 hold buffers on scan paths, from a flop's QN to the next flop's SI, where the stitch order by location leaves a few picoseconds to find on each. The skew between the two flops of a scan pair did not explain them: at the tree stage of ``2026-12-22-slice-12``, 626 of the 1,342 scan-path buffers sat on pairs whose clocks arrive within 2.5 ps of each other at FF. The repair takes one cell for all its buffers.
 
 .. list-table::
    :header-rows: 1

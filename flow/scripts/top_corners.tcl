@@ -256,22 +256,35 @@ proc report_htree_wires {stage source} {
 # the H-tree's buffers: every flavour has the same footprint and pins, so
 # a swap needs no new placement or routing. Each buffer in turn takes the
 # flavour that gives the least nominal tap skew at SS, for a few rounds.
-# The swaps are returned as commands.
-proc tap_skew {} {
-  set nominal [lmap {name value} [tap_arrivals SS] {lindex $value 0}]
+# The swaps are returned as commands. The partitions' taps are balanced
+# among themselves, and the top's branch is left where the tree stage put
+# it (see the top's branch in top_cts.tcl): the slices' clock pins stand
+# west of their middles, all slices unrotated, so the west pair's branch is
+# 27 um longer than the east pair's, and the west taps came 14 ps after the
+# east ones at the tree stage of this pass's first top run.
+proc tap_skew {{skip {}}} {
+  set nominal {}
+  dict for {name value} [tap_arrivals SS] {
+    if {$name ni $skip} {
+      lappend nominal [lindex $value 0]
+    }
+  }
   return [expr {[tcl::mathfunc::max {*}$nominal] - [tcl::mathfunc::min {*}$nominal]}]
 }
 
-proc balance_taps {} {
+# At the tree stage the wires are estimated, and a swapped cell's nets lose
+# their estimate until it is made again, so that stage passes the command
+# that makes it as refresh; read parasitics stay on their nets.
+proc balance_taps {{refresh ""}} {
   set tags [lmap vt $::env(VT_LIST) {string map {VT ""} $vt}]
   set buffers {}
   foreach inst [$::block getInsts] {
-    if {[string match htree_* [$inst getName]]} {
+    if {[string match htree_* [$inst getName]] && ![regexp {^htree_(top_|tap_top$)} [$inst getName]]} {
       lappend buffers [$inst getName]
     }
   }
   set swaps {}
-  set skew [tap_skew]
+  set skew [tap_skew top]
   for {set round 0} {$round < 3} {incr round} {
     set start $skew
     foreach buffer [lsort $buffers] {
@@ -284,14 +297,17 @@ proc balance_taps {} {
           continue
         }
         replace_cell $buffer $cell
-        set trial [tap_skew]
+        {*}$refresh
+        set trial [tap_skew top]
         if {$trial < [lindex $best 0] - 0.2} {
           set best [list $trial $cell]
         }
         replace_cell $buffer $current
+        {*}$refresh
       }
       if {[lindex $best 1] ne $current} {
         replace_cell $buffer [lindex $best 1]
+        {*}$refresh
         dict set swaps $buffer [lindex $best 1]
         set skew [lindex $best 0]
       }
@@ -300,7 +316,7 @@ proc balance_taps {} {
       break
     }
   }
-  puts [format "Tap trim: %d buffers swapped, tap skew %.1f ps nominal" [dict size $swaps] $skew]
+  puts [format "Tap trim: %d buffers swapped, partitions' tap skew %.1f ps nominal" [dict size $swaps] $skew]
   set commands {}
   dict for {buffer cell} $swaps {
     lappend commands [list replace_cell $buffer $cell]
@@ -318,14 +334,4 @@ proc balance_taps {} {
 # slack on the paths it delays: with none, an HB4xp67 of 129.5 ps went on
 # the path from copy0_ready to a write pointer and left -16.5 ps at SS
 # (run 2026-12-22-top-6).
-proc repair_hold {} {
-  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-  unset_dont_use $delay_cells
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 10 -max_buffer_percent 30} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    puts "Hold repair stopped at the buffer limit: $message"
-  }
-  set_dont_use $delay_cells
-}
+# repair_hold in load.tcl serves the top and the partitions alike.

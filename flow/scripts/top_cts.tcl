@@ -10,6 +10,9 @@ set_wire_rc -clock -layer M6
 source [file join [file dirname [info script]] top_htree.tcl]
 estimate_parasitics -placement
 tune_branch lookup
+# The partitions' taps are then balanced among themselves by the threshold
+# voltage of the H-tree's buffers (balance_taps, in top_corners.tcl).
+balance_taps {estimate_parasitics -placement}
 
 # TOP TREE
 # The top's tap feeds two roots: one for the registers and one for the
@@ -187,8 +190,65 @@ puts [format "Latency padding: %d buffers, %d top registers at %.1f ps mean from
   $pads $count $mean $low $high]
 
 # The top's tap now feeds the two roots of its tree, so its branch is
-# padded again to meet the slices.
-tune_branch top
+# tuned again. One tree cannot put the top's port registers on the
+# partitions' at both corners: the top's tree spans the strip, so its FF
+# latency is about 0.61 of its SS latency, against 0.53 in the partitions.
+# With the taps matched at SS, the top's registers came about 25 ps late at
+# SS and 40 ps late at FF (run 2026-12-22-top-14, tree stage). The branch is
+# therefore tuned so that the mean of the top's port registers misses the
+# partitions' by the same amount at the two corners, early at SS and
+# late at FF, as far as the tap-skew limit lets the tap come early. The
+# partitions' port-register latency from their clock pin
+# at each corner comes from their final stage reports.
+proc partition_port_latency {} {
+  set latency {}
+  foreach inst [partitions] {
+    set file build/[[$inst getMaster] getName]/6_final.rpt
+    if {![file exists $file] || ![regexp {port registers\s+\d+\s+SS mean\s+(\S+).*?FF mean\s+(\S+)} \
+        [read [set channel [open $file]]] -> slow fast]} {
+      error "no port-register latency in $file"
+    }
+    close $channel
+    dict set latency [$inst getName] [list $slow $fast]
+  }
+  return $latency
+}
+set partition_latency [partition_port_latency]
+set top_port_registers [port_registers]
+
+proc top_balance_error {} {
+  set errors {}
+  foreach corner {SS FF} index {0 1} {
+    set taps [tap_arrivals $corner]
+    set partition {}
+    dict for {name latency} $::partition_latency {
+      lappend partition [expr {[lindex [dict get $taps $name] 0] + [lindex $latency $index]}]
+    }
+    set top [lmap latency [register_latencies $::top_port_registers $corner] {
+      expr {$latency + [lindex [dict get $taps top] 0]}
+    }]
+    lappend errors [expr {[lindex [summary $top] 1] - [lindex [summary $partition] 1]}]
+  }
+  set balance [expr {([lindex $errors 0] + [lindex $errors 1]) / 2}]
+  # The specification holds the H-tree's taps within 20 ps of each other at
+  # SS, the top's among them, and designs for 10. The top's tap may come
+  # early by the design figure and a margin, 15 ps before the latest of the
+  # partitions' taps, and no earlier: balanced without that bound, it
+  # came 27 ps early and the tap skew was 39 ps (this pass's first tree).
+  set taps [tap_arrivals SS]
+  set latest -1e30
+  dict for {name arrival} $taps {
+    if {$name ne "top"} {
+      set latest [expr {max($latest, [lindex $arrival 0])}]
+    }
+  }
+  set room [expr {[lindex [dict get $taps top] 0] - ($latest - $::top_tap_lead)}]
+  puts [format "H-tree: top port registers %+.1f ps from the partitions' at SS, %+.1f ps at FF, tap %.1f ps from its bound" \
+    {*}$errors $room]
+  return [expr {min($balance, $room)}]
+}
+set top_tap_lead 15.0
+tune_branch top top_balance_error
 join_fences
 legalise_in_fences
 estimate_parasitics -placement

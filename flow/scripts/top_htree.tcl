@@ -244,7 +244,9 @@ proc slice_mean {arrivals} {
 # PADDING
 # A branch's tap is compared with the slices' mean at SS, and its split
 # buffer is moved by the secant method until they agree within 1 ps.
-proc tune_branch {branch} {
+# A branch may instead be tuned on an error of its own, given as a
+# command that returns it in ps.
+proc tune_branch {branch {error_command ""}} {
   set tap_name [expr {$branch eq "lookup" ? [$::lookup getName] : "top"}]
   set split [dict get $::splits $branch]
   set history {}
@@ -252,9 +254,14 @@ proc tune_branch {branch} {
     set x [dict get $::padding $branch]
     move_clock_buffer $split [expr {$::root_x + [dict get $::side $branch] * $x}] [expr {($::band_bottom + $::band_top) / 2}]
     estimate_parasitics -placement
-    set arrivals [tap_arrivals SS]
-    set error [expr {[lindex [dict get $arrivals $tap_name] 0] - [slice_mean $arrivals]}]
-    puts [format "H-tree: %s padding %.1f um, tap %+.1f ps from the slices" $branch $x $error]
+    if {$error_command eq ""} {
+      set arrivals [tap_arrivals SS]
+      set error [expr {[lindex [dict get $arrivals $tap_name] 0] - [slice_mean $arrivals]}]
+      puts [format "H-tree: %s padding %.1f um, tap %+.1f ps from the slices" $branch $x $error]
+    } else {
+      set error [{*}$error_command]
+      puts [format "H-tree: %s padding %.1f um, %+.1f ps from its target" $branch $x $error]
+    }
     if {abs($error) < 1.0} {
       return
     }
