@@ -168,7 +168,7 @@ Findings
    * - DR-31
      - The south band under ``u_lookup`` holds no logic, so the top has a 185 x 14 um area with nothing in it between the lookup and the south edge, wider than the 12 um allowed for a plain channel if it counts as one.
      - moderate
-     - The south band is held to 40 rows and its halo, 11.88 um, and the copy buffers fill their columns at 66%.
+     - The lookup stands 2.16 um lower than the slices, so the band under it is 11.88 um, halo included, while the band under the slices keeps 14.04 um for the copy buffers' wiring (held to 11.88 um under every partition, the buffers' columns overflowed in global routing).
      - own design-targets check, which now measures every plain top area and fails on the old 14.04 um band (``make check-design-targets-bad``)
    * - DR-32
      - The rewrite bank (42 um) cannot lie within the south half of a 71.9 um core, and the lowered bitmap pair reaches 10.4 um into the south half, so the text did not describe a checkable placement.

@@ -179,6 +179,10 @@ Clock distribution
 
 Because the taps are equal, each level absorbs its own depth. Every level builds its tree to the same latency at its port registers, 300 ps at SS within 10 ps. The lookup reaches it with its deeper tree, and each slice with delay cells at its clock root.
 
+The slices' clock pins stand 13.6 um west of their middles and all slices are unrotated, so the west pair's branch is 27 um longer than the east pair's, and its taps came 14 ps later at the tree stage. The partitions' taps are therefore balanced among themselves by the threshold voltage of the H-tree's buffers, at the tree stage on estimated wires and again on the routed, extracted wires.
+
+The top's own tree runs from its tap to copy buffers up to about 230 um away and is mostly wire, so its delay falls less from SS to FF than the partitions' gate-dominated trees: its FF latency is about 0.61 of its SS latency, against 0.53 in the partitions, and it reaches about 305 ps at SS however it is built (design review DR-34). With its tap level with the others, the top's port registers came about 25 ps after the partitions' at SS and 40 ps after them at FF. One tree cannot meet both corners, so the top's branch is tuned so that its port registers miss the partitions' by the same amount at SS and at FF, early at SS and late at FF, but its tap comes at most 15 ps ahead of the latest partition tap, which keeps the tap skew under the 20 ps limit. At that bound the top's port registers still come late at both corners, and the hold buffers on the paths from the partitions into the top pay for it.
+
 The skew and insertion limits are judged on derated arrivals at SS, and 5% OCV widens a nominal figure on both sides. The nominal budgets are therefore:
 
 .. list-table::
@@ -268,7 +272,7 @@ The first synthesis replaced the planned areas. Flip-flops are counted at the si
      -
      - 477.4 x 96.9, 4.9:1
 
-The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band first followed from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um) plus a 1.08 um halo, raised until the partition row starts on a row boundary that is also on the 0.048 um grid, which gave 14.0 um. Under the lookup that band held only the reset pipeline, a plain top area 185 x 14 um, wider than the specification's 12 um. The band is now held to 40 rows and the halo, 11.88 um, and each copy buffer fills its column at 66%. The north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps, with the same grid rule, which gives 6.7 um.
+The partitions came out far smaller than planned, so at 88 um they would make a strip of only 3.5:1. All partitions are therefore 74 um tall. For a partition height H the width is the core area over H, and the strip is 4 slice widths, the lookup, four channels and the bands' height. H = 74 um gives about 5:1. The lookup's eight banks in four facing pairs need 165.8 um, which still fits its 183.2 um core width. The south band first followed from the copy buffers' area at 60% utilization under each 68.3 um slice (460 / (0.6 x 68.3) = 11.2 um) plus a 1.08 um halo, raised until the partition row starts on a row boundary that is also on the 0.048 um grid, which gave 14.0 um. Under the lookup that band held only the reset pipeline, a plain top area 185 x 14 um, wider than the specification's 12 um. Held to 40 rows and the halo, 11.88 um, the band put the copy buffers at 65% of their columns, and global routing overflowed on over 14,000 edges as their nets spilled onto M6 over the partitions. The band under the slices therefore keeps its 14.04 um, and the lookup stands 2.16 um lower than the slices, so that the band under it is 11.88 um. The die grows back to the 468.7 x 96.9 um of the freeze, 45,432 um2, within the die-area goal of at most 45,440 um2; above the lookup the north band gains a strip 2.16 um tall that holds no logic. The north band holds at least 20 rows for the H-tree buffers and one pair of M6 straps, with the same grid rule, which gives 6.7 um.
 
 - The plan's average of 0.125 um2 a cell is too small for the top's own logic, which is mostly scan flip-flops (0.36 um2 each) in the copy buffers, stations and hub. The bands are therefore sized from the measured cell area of the first synthesis, and the strip grows taller than 98 um.
 - West to east the strip holds ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated. The channels between partitions are 4 um wide and hold no logic. The specification allows plain top channels of at most 12 um.
@@ -313,7 +317,7 @@ Power
 
 Partitions have M1 and M2 rails and M5 straps, and their supply pins are on M5. The top carries power on M8 and M9 and reaches the partitions through M6 and M7 straps that stay over the partitions. We assume micro-bumps on a 40 um grid with VDD and VSS in a checkerboard, so every bump row carries both rails, and we model each bump as its pad area on the M9 straps under it. The pads are 16 um square. The static drop limit of 3% is shared as 2.5% for the top and 0.5% for each partition, because the drops of the levels add. IR analysis counts 3 mW for each SRAM macro on top of its Liberty power. That figure is an estimate from abstract models.
 
-The grid is sized from the levels' own power runs: a slice takes 20.0 mW (28.6 mA a rail at 0.7 V), the lookup 52.1 mW (74.4 mA) and the top's own cells about 3.3 mW, so each rail carries about 193 mA. The 468.7 x 94.8 um strip holds two bump rows of twelve bumps, and each rail's twelve bumps take about 16 mA each. The top's 2.5% is 17.5 mV.
+The grid is sized from the levels' own power runs: a slice takes 20.0 mW (28.6 mA a rail at 0.7 V), the lookup 52.1 mW (74.4 mA) and the top's own cells about 3.3 mW, so each rail carries about 193 mA. The 468.7 x 96.9 um strip holds three bump rows of twelve bumps, and each rail's eighteen bumps take about 11 mA each (at 94.8 um, before the lookup was lowered, two rows and 16 mA a bump). The top's 2.5% is 17.5 mV.
 
 - M9 and M8 carry no signal, so each is a mesh of 2 um straps, 1 um apart, VDD and VSS alternating at a 6 um pitch, two thirds of the layer. At 0.4 ohm a square a rail's mesh is about 1.2 ohm a square, and spreading 16 mA from a pad to the 40 um cell around it costs about 4 mV.
 - The drop analysis feeds a hardened partition at the middle of each supply pin, and a partition's M5 strap is 0.12 um wide, 3.9 ohm a um. Each partition therefore gets M6 pairs of 0.544 um straps every 18 um of its height, and one pair lies on the feed row with the gap between its two straps on that row, so both nets reach it through about 0.04 um of M5. The M8 mesh leaves its own gap on the same row, so a short M7 stack joins the two.

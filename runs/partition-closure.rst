@@ -148,4 +148,6 @@ The first slice had hold buffers on 10.28% of its cell area, over the specificat
      - HB1xp67 alone
      - setup +39.3 ps at SS, hold +2.5 ps at FF; hold buffers 1,077 cells, 62.8 um2, 4.20%. Sign-off (with ``--record``): SIGNOFF PASS
 
-Both sign-off runs read hold within 3 ps of zero at FF (slice +2.856 ps, lookup +2.128 ps), against +6.4 and +5.0 ps before. The flow repairs hold at global route to a 12 ps margin and not again after detailed routing; the smaller cell leaves less over the margin on each path. The top trial of HB1xp67 alone (scratch, from the placement of ``2026-12-22-top-15``) stopped at the repair's buffer limit with -83.9 ps of hold left at FF, since the top's deficits run to tens of picoseconds, so the top keeps all four delay cells.
+The slice was built once more from its floorplan with the same scripts (``2026-12-22-slice-14``), after a stage file had changed and been put back. Its database was not the same as ``2026-12-22-slice-13``'s: setup +31.0 ps at SS, hold +5.7 ps at FF, hold buffers 2,125 cells, 123.9 um2, 7.91%, the very figures of the scratch run above. The lookup, rebuilt the same way, came out bit for bit the same. The slice's build is therefore not always repeatable from its floorplan; the cause was not found. Sign-off of ``2026-12-22-slice-14`` (with ``--record``): SIGNOFF PASS, setup +30.966 ps, hold +5.703 ps. The top is built on this slice.
+
+Both sign-off runs of ``2026-12-22-slice-13`` and ``2026-12-22-lookup-17`` read hold within 3 ps of zero at FF (slice +2.856 ps, lookup +2.128 ps), against +6.4 and +5.0 ps before. The flow repairs hold at global route to a 12 ps margin and not again after detailed routing; the smaller cell leaves less over the margin on each path. The top trial of HB1xp67 alone (scratch, from the placement of ``2026-12-22-top-16``) stopped at the repair's buffer limit with -83.9 ps of hold left at FF, since the top's deficits run to tens of picoseconds, so the top repairs with a ladder of the four delay cells (Top closure, section Clock tree).

@@ -55,3 +55,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-lookup-16,mre_lookup,GDS (hold repair with HB1xp67 to HB4xp67),42.9,0.0,3.8,0,0,1501.2,partition-closure.rst
 2026-12-22-slice-13,mre_slice,GDS and sign-off (hold repair with HB1xp67; 7.93%),37.4,0.0,2.9,0,0,1566.1,partition-closure.rst
 2026-12-22-lookup-17,mre_lookup,GDS and sign-off (hold repair with HB1xp67),39.3,0.0,2.5,0,0,1494.3,partition-closure.rst
+2026-12-22-slice-14,mre_slice,GDS and sign-off (rebuilt from the floorplan; not the same database as slice-13),31.0,0.0,5.7,0,0,1565.8,partition-closure.rst

@@ -17,18 +17,18 @@ mre_lookup,wire_length_um,95870.6
 mre_slice,bench_first_copy_latency_cycles,12
 mre_slice,bench_full_fanout_cycles_per_descriptor,16
 mre_slice,bench_single_copy_cycles_per_descriptor,1
-mre_slice,cell_area_um2,1566.69
+mre_slice,cell_area_um2,1566.4
 mre_slice,core_area_um2,4529.83
 mre_slice,die_area_um2,4827.17
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.002856
+mre_slice,hold_slack_ns,0.005703
 mre_slice,period_ns,0.84
 mre_slice,power_mw,19.9134
-mre_slice,setup_slack_ns,0.037368
+mre_slice,setup_slack_ns,0.030966
 mre_slice,synth_cells,6290
 mre_slice,timed_endpoints,10956
-mre_slice,wire_length_um,58006.4
+mre_slice,wire_length_um,58027
 mre_top,bench_first_copy_latency_cycles,12
 mre_top,bench_full_fanout_cycles_per_descriptor,16
 mre_top,bench_single_copy_cycles_per_descriptor,1

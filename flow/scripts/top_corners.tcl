@@ -261,7 +261,7 @@ proc report_htree_wires {stage source} {
 # it (see the top's branch in top_cts.tcl): the slices' clock pins stand
 # west of their middles, all slices unrotated, so the west pair's branch is
 # 27 um longer than the east pair's, and the west taps came 14 ps after the
-# east ones at the tree stage of this pass's first top run.
+# east ones at the tree stage of run 2026-12-22-top-15.
 proc tap_skew {{skip {}}} {
   set nominal {}
   dict for {name value} [tap_arrivals SS] {
@@ -334,4 +334,25 @@ proc balance_taps {{refresh ""}} {
 # slack on the paths it delays: with none, an HB4xp67 of 129.5 ps went on
 # the path from copy0_ready to a write pointer and left -16.5 ps at SS
 # (run 2026-12-22-top-6).
-# repair_hold in load.tcl serves the top and the partitions alike.
+#
+# repair_hold in load.tcl serves the top and the partitions alike. It takes
+# one delay cell for all its buffers, and left to choose among the four it
+# takes the one with the most delay for its area, HB4xp67 (34 ps at FF),
+# however little a path needs. The top's deficits run from a few to tens of
+# picoseconds, so it repairs in a ladder of passes, each with one cell and
+# to a margin under the hold margin: HB4xp67 to 25 ps under it, HB3xp67
+# (26 ps) to 11 ps under and HB1xp67 (12 ps) to the margin. At the tree
+# stage of this pass's first top run the four cells together put hold
+# buffers on 11.85% of the top's cell area, HB4xp67 to 10 ps under and
+# HB1xp67 to the margin 10.37%, and the ladder 9.33%, with hold at FF
+# +11.4, +11.3 and +9.8 ps (the last two in scratch folders from the same
+# placement, run 2026-12-22-top-16). HB1xp67 alone ran out of buffers with
+# -83.9 ps left at FF.
+proc repair_hold_ladder {} {
+  set margin $::env(HOLD_MARGIN)
+  foreach {cells under} {HB4xp67_ASAP7_75t_* 25 HB3xp67_ASAP7_75t_* 11 HB1xp67_ASAP7_75t_* 0} {
+    set ::env(HOLD_MARGIN) [expr {$margin - $under}]
+    repair_hold $cells
+  }
+  set ::env(HOLD_MARGIN) $margin
+}

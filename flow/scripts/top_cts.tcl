@@ -234,7 +234,7 @@ proc top_balance_error {} {
   # SS, the top's among them, and designs for 10. The top's tap may come
   # early by the design figure and a margin, 15 ps before the latest of the
   # partitions' taps, and no earlier: balanced without that bound, it
-  # came 27 ps early and the tap skew was 39 ps (this pass's first tree).
+  # came 27 ps early and the tap skew was 39 ps (run 2026-12-22-top-15).
   set taps [tap_arrivals SS]
   set latest -1e30
   dict for {name arrival} $taps {
@@ -277,7 +277,7 @@ buffer_ports -outputs
 join_fences
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 100
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_hold
+repair_hold_ladder
 join_fences
 legalise_in_fences
 optimize_mirroring

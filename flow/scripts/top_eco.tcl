@@ -76,7 +76,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # estimated here: repaired to 0 ps, copy2_ready to a copy error flag came
 # out at -0.6 ps after the final extraction (run 2026-12-22-top-11).
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold
+repair_hold_ladder
 join_fences
 foreach inst $locked {
   if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {

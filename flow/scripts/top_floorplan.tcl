@@ -87,10 +87,15 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 # BANDS
 # A band holds its logic at 60% of its rows, after the halo that keeps it
 # clear of the partitions. Each copy buffer has the column under its slice,
-# the channels staying empty down to the core edge, so the largest buffer
-# sets the south band. Under the lookup the band holds only the reset
-# pipeline, so the band, halo included, is held to the specification's 12 um
-# for a plain top channel, and the buffers fill their columns more densely.
+# the channels staying empty down to the core edge. Under the slices the
+# south band keeps the 48 rows and halo, 14.04 um, of run 2026-12-22-top-12,
+# whose copy buffers routed without overflow at about 55%. Held to 40 rows,
+# 11.88 um, they stood at 65% and global routing overflowed on 14,521 to
+# 17,516 edges, their nets spilling onto M6 over the partitions (runs
+# 2026-12-22-top-16 and -17). Under the lookup the band holds only the
+# reset pipeline, so the lookup stands lower than the slices, with the band
+# under it, halo included, held to the specification's 12 um for a plain
+# top channel (see PARTITION ROW).
 # The north band is at least 20 rows, which holds one pair of M6 supply
 # straps and the pins' escapes.
 set band_utilization 0.60
@@ -101,8 +106,7 @@ set copy_area 0.0
 foreach index {0 1 2 3} {
   set copy_area [expr {max($copy_area, [dict get $area copy$index])}]
 }
-set south_rows [expr {int(ceil($copy_area / $band_utilization / $column_width / $row_height))}]
-set south_rows [expr {min($south_rows, int(floor(($plain_channel_max - $halo_y) / $row_height + 1e-9)))}]
+set south_rows 48
 set south_height [expr {$south_rows * $row_height + $halo_y}]
 set copy_utilization [expr {$copy_area / ($column_width * $south_rows * $row_height)}]
 
@@ -121,6 +125,12 @@ while {abs(round($partition_y / 0.048) * 0.048 - $partition_y) > 1e-6} {
   set partition_y [expr {$partition_y - $row_height}]
 }
 set south_height [expr {$partition_y - $core_bottom}]
+# The lookup's row is the highest on the row and 0.048 um grids that leaves
+# at most the plain-channel maximum below it.
+set lookup_y [expr {$core_bottom + floor($plain_channel_max / $row_height + 1e-9) * $row_height}]
+while {abs(round($lookup_y / 0.048) * 0.048 - $lookup_y) > 1e-6} {
+  set lookup_y [expr {$lookup_y - $row_height}]
+}
 set core_top_min [expr {$partition_y + $partition_height + $north_height}]
 set core_rows [expr {int(ceil(($core_top_min - $core_bottom) / $row_height - 1e-9))}]
 set core_top [expr {$core_bottom + $core_rows * $row_height}]
@@ -141,16 +151,23 @@ source $platform_dir/openRoad/make_tracks.tcl
 set x [expr {$core_left + $row_offset}]
 set partition_boxes {}
 foreach inst $partitions {
-  place_macro -macro_name [$inst getName] -location "$x $partition_y" -orientation R0 -exact
+  set y [expr {[[$inst getMaster] getName] eq "mre_lookup" ? $lookup_y : $partition_y}]
+  place_macro -macro_name [$inst getName] -location "$x $y" -orientation R0 -exact
   set width [microns [[$inst getMaster] getWidth]]
-  lappend partition_boxes [list [$inst getName] $x [expr {$x + $width}]]
+  lappend partition_boxes [list [$inst getName] $x [expr {$x + $width}] $y]
   set x [expr {$x + $width + $channel}]
 }
 check_macros
 
-# Top logic stays out of the partitions and the channels between them.
+# Top logic stays out of the partitions, their halos and the channels
+# between them.
 set partition_top [expr {$partition_y + $partition_height}]
-create_blockage -region [list $core_left [expr {$partition_y - $halo_y}] $core_right [expr {$partition_top + $halo_y}]]
+foreach box $partition_boxes {
+  lassign $box name left right y
+  set left [expr {$box eq [lindex $partition_boxes 0] ? $core_left : $left - $channel}]
+  set right [expr {$box eq [lindex $partition_boxes end] ? $core_right : $right + $channel}]
+  create_blockage -region [list $left [expr {$y - $halo_y}] $right [expr {max($y + $partition_height, $partition_top) + $halo_y}]]
+}
 
 set outline [open $build_dir/outline.txt w]
 dict for {place sum} $area {
@@ -160,6 +177,7 @@ puts $outline [format "flops %d" $flops]
 puts $outline [format "band_utilization %.2f" $band_utilization]
 puts $outline [format "south_band_um %.3f" $south_height]
 puts $outline [format "copy_utilization %.2f" $copy_utilization]
+puts $outline [format "south_band_under_lookup_um %.3f" [expr {$lookup_y - $core_bottom}]]
 puts $outline [format "north_band_um %.3f" $north_height]
 puts $outline [format "core_um %.3f x %.3f" $core_width [expr {$core_top - $core_bottom}]]
 puts $outline [format "die_um %.3f x %.3f" $die_width $die_height]
@@ -210,7 +228,7 @@ fence centre [dict get $placements centre] $lookup_left $north_bottom $lookup_ri
 # The south band under the lookup holds the reset pipeline at mid-strip,
 # and its fence spans the lookup's column, so that the repeaters of the long
 # nets from the reset pipeline and between the copy buffers stay in place.
-fence reset [dict get $placements reset] $lookup_left $core_bottom $lookup_right $south_top
+fence reset [dict get $placements reset] $lookup_left $core_bottom $lookup_right [expr {$lookup_y - $halo_y}]
 fence east [dict get $placements east] [lindex [dict get $column u_slice2] 0] $north_bottom $core_right $core_top
 
 # CLOCK ENTRY
