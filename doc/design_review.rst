@@ -183,8 +183,8 @@ Findings
    * - DR-34
      - The top's own tree reaches copy buffers up to about 330 um from its tap, farther than any H-tree branch, within the same 300 ps target, so the top's port registers may sit well after the partitions'.
      - moderate
-     - Open. Against the routed partitions' views the top's port registers sit at 299.4 ps mean from the tap (286.3 to 333.9) and the partitions' at 275 to 282 ps. The top's tree is mostly wire and speeds up less than the partitions' from SS to FF, so at FF its registers come about 80 ps after the partitions'. Hold repair closes it only with delay cells, about 4,000 of them. With the placer kept out of the free south band they no longer crowd it: the routed top (``2026-12-22-top-12``) meets setup and hold at every corner in sign-off, but its hold cells are 13.36% of its own cell area, and the port-register skew across the hierarchy is 100.0 ps nominal and 147.1 ps derated against 100 ps.
-     - top runs ``2026-12-22-top-4`` to ``-12``; own clock-targets, design-targets and flat timing checks on ``2026-12-22-top-12``
+     - Open, a listed miss after the attempts in the top closure record (section Clock tree). The top's tree is mostly wire and falls only to about 0.61 of its SS latency at FF, against 0.53 for the partitions', and no tree from one tap came under about 300 ps at SS (seven tree builds of the last pass). The top's branch of the H-tree is now tuned to balance its port registers against the partitions' at SS and FF within the tap-skew limit, and hold is repaired with a ladder of delay cells. In ``2026-12-22-top-18`` the top's port registers still come about 20 ps after the partitions' at SS and 40 ps after them at FF, spread from 431 to 531 ps at SS, so the port-register skew across the hierarchy is 131.3 ps nominal and 179.6 ps derated against 100 ps, and the top's hold cells are 12.11% of its cell area.
+     - top runs ``2026-12-22-top-14`` to ``-18``; own clock-targets and design-targets checks on ``2026-12-22-top-18``
    * - DR-35
      - The hold-buffer share was derived against the planned 14,125 um2 of cells. Against the measured 9,300 um2 the same buffers are 3 to 6% of cell area.
      - minor

@@ -56,3 +56,9 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-22-slice-13,mre_slice,GDS and sign-off (hold repair with HB1xp67; 7.93%),37.4,0.0,2.9,0,0,1566.1,partition-closure.rst
 2026-12-22-lookup-17,mre_lookup,GDS and sign-off (hold repair with HB1xp67),39.3,0.0,2.5,0,0,1494.3,partition-closure.rst
 2026-12-22-slice-14,mre_slice,GDS and sign-off (rebuilt from the floorplan; not the same database as slice-13),31.0,0.0,5.7,0,0,1565.8,partition-closure.rst
+2026-12-22-top-15,mre_top,clock tree (top tap balanced without bound; tap skew 39.1 ps),-31.9,-187.3,6.0,,,3027.9,top-closure.rst
+2026-12-22-top-16,mre_top,clock tree (top tap within 15 ps; global route overflow 17516 in scratch),-40.6,-537.8,11.4,17516,,3100.3,top-closure.rst
+2026-12-22-top-17,mre_top,global route (copy buffers 1 and 2 under the lookup; overflow 14521),-13.8,-25.1,10.1,14521,,2990.3,top-closure.rst
+2026-12-22-top-18,mre_top,GDS and sign-off (lookup 2.16 um lower; band 14.04 um under the slices),9.1,0.0,1.0,0,0,3048.7,top-closure.rst
+2026-12-22-top-19,mre_top,GDS (ECO repair held to 100 um wires; tap skew 27.0 ps; not kept),-110.5,-1879.9,4.6,0,0,3053.5,top-closure.rst
+2026-12-22-top-20,mre_top,ECO detailed route (as top-19 with clock nets kept; stopped),,,,0,,,top-closure.rst

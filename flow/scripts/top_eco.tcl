@@ -15,6 +15,51 @@ source $build_dir/6_route.tap_trim.tcl
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_route.spef
 }
+
+# TOP TAP
+# The route stage balances the partitions' taps among themselves on the
+# extracted wires. The top's tap is then brought back into the window that
+# the tree stage aimed at, no later than the latest partition tap and at
+# most 15 ps before it, by the threshold voltage of the top branch's
+# buffers. Routed, the top's branch came out slower than its estimate: its
+# tap stood 12.6 ps after the latest partition tap, and the tap skew was
+# 21.6 ps against the limit of 20 (run 2026-12-22-top-18).
+proc top_tap_error {} {
+  set taps [tap_arrivals SS]
+  set latest -1e30
+  dict for {name arrival} $taps {
+    if {$name ne "top"} {
+      set latest [expr {max($latest, [lindex $arrival 0])}]
+    }
+  }
+  set top [lindex [dict get $taps top] 0]
+  return [expr {max(0.0, $top - $latest) + max(0.0, $latest - 15.0 - $top)}]
+}
+set tags [lmap vt $::env(VT_LIST) {string map {VT ""} $vt}]
+set error [top_tap_error]
+for {set round 0} {$round < 3 && $error > 0.0} {incr round} {
+  foreach buffer {htree_top_driver htree_top_split htree_tap_top} {
+    set current [[[$block findInst $buffer] getMaster] getName]
+    set best [list $error $current]
+    foreach tag $tags {
+      set cell [regsub {_[A-Z]+$} $current ""]_$tag
+      if {$cell ne $current} {
+        replace_cell $buffer $cell
+        set trial [top_tap_error]
+        if {$trial < [lindex $best 0] - 0.2} {
+          set best [list $trial $cell]
+        }
+        replace_cell $buffer $current
+      }
+    }
+    if {[lindex $best 1] ne $current} {
+      replace_cell $buffer [lindex $best 1]
+      puts "ECO: top tap buffer $buffer to [lindex $best 1]"
+      set error [lindex $best 0]
+    }
+  }
+}
+puts [format "ECO: top tap %.1f ps outside its window, tap skew %.1f ps nominal" $error [tap_skew]]
 report_stage 6_eco.before
 
 # Cells already placed stay where they are; only the cells that repair adds
@@ -71,6 +116,16 @@ set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 step_down_hold_cells
 set_dont_use $delay_cells
+# This repair drove seven 220 um nets across the north band from BUFx2
+# buffers, with slew up to 0.55 ns at SS against 0.32 ns (run
+# 2026-12-22-top-18, sign-off). Held to the 100 um wire rule of the
+# placement and tree stages, with the clock nets held untouched, it added
+# cells in the north band, detailed routing then started from 6,835
+# violations, the top's tap came 27.5 ps earlier, the tap skew went from 6.7
+# to 27.0 ps and setup to -110.5 ps at SS (run 2026-12-22-top-19); the
+# cause was not found. Run -20, the same with the clock nets also kept out
+# of the neighbours' nets, started from the same 6,835 violations and was
+# stopped. Neither was kept, and the slew of these nets is a listed miss.
 repair_design -slew_margin 10 -cap_margin 10
 # Setup is repaired to 5 ps, since the nets that the ECO routes again are
 # estimated here: repaired to 0 ps, copy2_ready to a copy error flag came
@@ -106,6 +161,50 @@ foreach inst $changed {
     }
   }
 }
+# The router stopped on a pin without an access point (DRT-1231), the SE
+# pin of a hub flop whose net the ECO had not touched, beside a cell that it
+# had added (run 2026-12-22-top-18). Run again in the same session after
+# destroying that cell's wires, the route started from 5,988 violations and
+# ended at 373. So the signal nets of every cell that stands within a site
+# row and 1 um of a changed cell lose their wires as well, before the
+# route.
+set near [dict create]
+set row [expr {round(0.270 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set buckets [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  dict lappend buckets [expr {[$box yMin] / $row}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [expr {[$box yMin] / $row}]
+  foreach bucket [list [expr {$key - 1}] $key [expr {$key + 1}]] {
+    if {![dict exists $buckets $bucket]} {
+      continue
+    }
+    foreach span [dict get $buckets $bucket] {
+      lassign $span x1 x2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2} {
+        dict set near [$inst getName] $inst
+      }
+    }
+  }
+}
+set neighbour_nets 0
+dict for {name inst} $near {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr neighbour_nets
+    }
+  }
+}
+puts "ECO: [dict size $near] cells beside the changed ones, $neighbour_nets more signal nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

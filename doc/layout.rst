@@ -1,0 +1,39 @@
+Matelica-MRE layout pictures
+============================
+
+Each picture is written by the flow into build/ (``make mre_top-final``, ``make mre_slice-final``, ``make mre_lookup-final``, and ``make build/mre_top/3_pdn.png`` and ``build/mre_top/4_place.png`` for the top's grid and placement) and copied here from the run that it names.
+
+The routed strip
+----------------
+
+.. image:: images/mre_top_routed.png
+
+The routed strip (run ``2026-12-22-top-18``): west to east ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, the north band with the hub and the broadcast stations under the M6 and M7 H-tree, and the south band with the four copy buffers. The lookup stands 2.16 um lower than the slices, so that the band under it, which holds only the reset pipeline, is 11.88 um tall.
+
+The placed strip
+----------------
+
+.. image:: images/mre_top_placed.png
+
+The strip after placement (run ``2026-12-22-top-18``): each copy buffer fills the column under its slice, and the band under the lookup holds the reset pipeline at mid-strip.
+
+The top's power grid
+--------------------
+
+.. image:: images/mre_top_grid.png
+
+The top's grid (run ``2026-12-22-top-18``, the power-grid stage): the supply pins, shown as boxes, are the bump pads of the specification, 16 um squares on a 40 um checkerboard in three rows, cut to the M9 straps of their own net. Over each partition M6 pairs run every 18 um, one with its gap on the partition's feed row, and the bands carry one narrow M6 pair each. The M8 and M9 mesh is left out of the picture.
+
+The slice
+---------
+
+.. image:: images/mre_slice_routed.png
+
+The routed slice (run ``2026-12-22-slice-14``): the rewrite bank at the west end of the south half and the two bitmap banks as a facing pair in the north-east corner.
+
+The lookup
+----------
+
+.. image:: images/mre_lookup_routed.png
+
+The routed lookup (run ``2026-12-22-lookup-17``): eight hash banks along the south edge as four facing pairs, with their pins, address registers and compare logic in the channels between them.

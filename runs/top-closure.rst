@@ -1,0 +1,251 @@
+Top closure
+===========
+
+These runs took the top from SIGNOFF OPEN (run ``2026-12-22-top-12``) towards closure, class by class: the power grid, the south band, the long nets of the north band, the top's clock tree, and the slices' narrowed copy port. Each idea was judged at the stage where it first shows: the grid and its drop on the placed database, the clock tree at the tree stage with SS and FF both read.
+
+Power grid
+----------
+
+Sign-off of ``2026-12-22-top-12`` read a 10.1% drop on VDD, worst at ``u_slice3``::
+
+    Worstcase IR drop: 7.09e-02 V
+    Percentage drop  : 10.13 %
+
+The flow now has its own drop estimate (``make build/mre_top/4_place.ir.rpt``, ``flow/scripts/top_ir.tcl``), with the kit's sheet and cut resistances, the partitions' powers from their sign-off runs and the block's supply pins as sources. On the placed database of ``top-12`` it read 10.192% on VDD and 7.493% on VSS, against sign-off's 10.135% and 7.485%. A layer's share is the drop that goes when that layer alone is made ideal, each in an analysis of its own (the solver keeps its first network within a session). The shares overlap, so they add up to more than the whole.
+
+The drop analysis feeds a hardened partition at the middle of each supply pin shape, on every strap. The current of ``top-12``'s EM report showed it: each of a slice's M5 straps carries up to 2.5 mA into the row at y = 52.11 um, the partitions' middle, and the nearest M6 straps crossed 2.7 um below and 8.1 um above. A partition strap is 0.12 um wide, 3.9 ohm a um.
+
+The new grid (``flow/scripts/top_pdn.tcl``, derived in the specification, Power):
+
+- supply pins are the bump pads of the specification, 16 um squares on a 40 um checkerboard, two rows of twelve, cut to the M9 straps of their own net under them (``build/mre_top/bumps.txt``); ``top-12`` had whole M9 straps as pins, which fed the grid far more kindly than bumps;
+- M8 and M9 a mesh of 2 um straps 1 um apart;
+- over each partition, M6 pairs of 0.544 um straps every 18 um, one pair with its gap on the feed row, and M7 straps at a 5.4 um pitch that join the pairs to M8;
+- M6 in the bands one narrow pair each, and nothing else of the top's grid in the north band, where the H-tree and the job broadcast run.
+
+.. list-table:: Drop by layer, mV (share removed when the layer alone is made ideal)
+   :header-rows: 1
+
+   * - layer
+     - VDD before
+     - VSS before
+     - VDD after
+     - VSS after
+   * - M5
+     - 44.3
+     - 34.3
+     - 3.4
+     - 3.2
+   * - V5
+     - 0.5
+     - 0.7
+     - 1.3
+     - 1.3
+   * - M6
+     - 15.1
+     - 11.7
+     - 1.9
+     - 1.3
+   * - V6
+     - 0.8
+     - 1.2
+     - 0.3
+     - 0.3
+   * - M7
+     - 24.4
+     - 12.9
+     - 2.7
+     - 2.4
+   * - V7
+     - 0.6
+     - 0.7
+     - 0.5
+     - 0.5
+   * - M8
+     - 15.0
+     - 9.9
+     - 1.8
+     - 1.7
+   * - V8
+     - 0.7
+     - 0.5
+     - 0.5
+     - 0.5
+   * - M9
+     - 0.0
+     - 0.0
+     - 2.5
+     - 2.5
+   * - whole
+     - 71.3 (10.19%)
+     - 52.5 (7.49%)
+     - 8.9 (1.27%)
+     - 8.1 (1.16%)
+
+Before is ``top-12``'s placed database with its old grid and whole-strap pins, after is the placed database of this pass with bump pins (``2026-12-22-top-14``). M9 now carries the bumps' current to the mesh, where before the whole straps were sources. Two steps on the way failed and taught the feed row: with the pairs' gap at the mean middle of all pin shapes, the lookup's feed row missed the gap by 0.57 um, because the lookup's nine full straps and three short ones move the mean, and VDD read 2.015%; with the median middle, 1.265%.
+
+Sign-off's figure is in the sign-off section below.
+
+South band
+----------
+
+Under ``u_lookup`` the south band of ``2026-12-22-top-12`` held only the reset pipeline, a plain top area 185 x 14.04 um against the specification's 12 um for a plain channel (design review DR-31). The design-targets check now measures every plain top area, and fails on that floorplan (``make check-design-targets-bad`` runs it on a copy of the band at 14.04 um).
+
+Three floorplans were tried in this pass, each judged by global routing's overflow at the tree or placement stage (``global_route -allow_congestion`` in a scratch session, the first three iterations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - south band
+     - overflow
+   * - ``2026-12-22-top-16``
+     - 40 rows and halo, 11.88 um, everywhere; each copy buffer in the column under its slice, at 65%
+     - 17,516 edges (from its tree stage), most between x = 100 and 140 um and 340 and 360 um, at the inner ends of buffers 1 and 2: their nets spilled onto M6 over the partitions, where a global-routing cell has 3 tracks
+   * - ``2026-12-22-top-17``
+     - as ``-16``, and buffers 1 and 2 also take the lower rows under the lookup, each on its own side
+     - 14,521 edges (tree stage), now in buffers 0 and 3 (x = 40 to 60 and 400 to 440 um)
+   * - scratch, from the floorplan of ``-17``
+     - four columns of equal width, 116.5 um, one a buffer, at about 38%
+     - 26,521 edges (placement stage): the slices' copy pins lie in their east parts, so the placer, which sees no fence, put each buffer's cells by its slice, and moving them into their columns piled them at the columns' edges
+   * - ``2026-12-22-top-18``
+     - 48 rows and halo, 14.04 um, under the slices as in ``-12``, each buffer at 54% of its column; the lookup 2.16 um lower than the slices, so the band under it is 11.88 um
+     - 17 edges (placement stage)
+
+The strip is 468.720 x 96.930 um again (45,432 um2, within the die-area goal of at most 45,440 um2). Above the lookup the north band gains a strip 2.16 um tall with no logic. The taller die takes three rows of bumps (``build/mre_top/bumps.txt``: 18 a rail), and the flow's own drop estimate on the placed database read 1.217% on VDD and 0.988% on VSS.
+
+Long nets and scan enable
+-------------------------
+
+Sign-off of ``2026-12-22-top-12`` read max slew up to 0.639 ns against 0.32 ns on 36 pins, on ``scan_en`` and the job broadcast across the north band. The specification now derives a longest wire of 100 um for a top buffer at SS (Timing budgets), and the flow repairs to it at placement and at the tree stage (``repair_design -max_wire_length 100``). ``scan_en`` has its own tree: every scan-enable pin of the top and the partitions is taken off the synthesised buffers and reconnected to the port's buffer net, and each fence gets a BUFx4f for every 32 neighbouring flops and a BUFx8 over those (placement log: ``Scan enable: 8 fences, 130 leaf buffers``).
+
+Clock tree
+----------
+
+The top's own tree runs from its tap to copy buffers up to about 230 um away and is mostly wire, so its FF latency is about 0.61 of its SS latency against 0.53 in the partitions (design review DR-34). In ``2026-12-22-top-14`` (last pass, tap level with the partitions') the top's port registers came 25 ps after the partitions' at SS and about 40 ps after them at FF, and the tree experiments of that pass (A to G, RVT and LVT buffers, buffer distances of 30 to 60 um, repair of the clock nets) moved the FF/SS ratio only between 0.558 and 0.613. No tree from one tap reached under about 300 ps at SS.
+
+This pass tuned the top's branch of the H-tree on the port registers themselves: the top's tap is moved until the mean of the top's port registers misses the partitions' port registers by the same amount at SS (early) and at FF (late). The partitions' port-register latencies come from their final stage reports (for ``2026-12-22-top-18``: slice 281.0 ps at SS and 147.9 ps at FF, lookup 281.2 and 149.3 ps, runs ``2026-12-22-slice-14`` and ``2026-12-22-lookup-17``).
+
+.. list-table:: Tree stage of the top (placement parasitics), top port registers against the partitions'
+   :header-rows: 1
+
+   * - run
+     - change
+     - top port registers, SS / FF
+     - tap skew, nominal
+     - hold buffers (share of the top's cells)
+   * - ``2026-12-22-top-14``
+     - top tap level with the slices'
+     - +25 / +40 ps
+     - not recorded
+     - 3,770 (12.35%)
+   * - ``2026-12-22-top-15``
+     - top tap tuned on the balance alone
+     - -11.0 / +10.0 ps
+     - 39.1 ps: the top's tap 27 ps ahead of the others, over the 20 ps limit
+     - 3,023 (10.19%)
+   * - ``2026-12-22-top-16``
+     - top tap at most 15 ps ahead of the latest partition tap; partitions' taps balanced by Vt
+     - +18.6 / +37.8 ps
+     - 15.0 ps
+     - 3,599 (11.85%)
+
+In ``2026-12-22-top-15`` the west slices' taps came 14 ps after the east ones (175.7 and 175.0 against 161.1 and 161.6 ps). The slices' clock pins stand 13.6 um west of their middles and all slices are unrotated, so the west pair's branch is 27 um longer. The partitions' taps are now balanced among themselves by the threshold voltage of the H-tree's buffers at the tree stage too, not only after routing. Its first version swapped cells without estimating the swapped nets again, read every partition tap at 90.8 ps, and left the branches as they were; with the wires estimated after each swap the partitions' taps came within 6.4 ps. The lookup's tap is then the latest, and the top's tap may come 15 ps before it.
+
+At that bound the top's port registers still come late at both corners, so the top keeps most of its hold buffers. The repair then took HB4xp67, the delay cell with the most delay for its area, for every buffer, however little a path needed. Three repairs from the placement of ``2026-12-22-top-16`` (the last two in scratch folders):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold repair
+     - hold buffers
+     - hold at FF
+     - setup at SS
+   * - HB1xp67 to HB4xp67 in one pass
+     - 3,599 cells, 367.3 um2, 11.85%
+     - +11.4 ps
+     - -40.6 ps (TNS -537.8)
+   * - HB1xp67 alone
+     - 5,057 cells, stopped at the buffer limit
+     - -83.9 ps
+     - -34.5 ps
+   * - HB4xp67 to 10 ps under the margin, then HB1xp67
+     - 3,593 cells, 316.3 um2, 10.37%
+     - +11.3 ps
+     - -30.4 ps (TNS -90.5)
+   * - HB4xp67 to 25 ps under, HB3xp67 to 11 ps under, then HB1xp67
+     - 3,575 cells, 282.4 um2, 9.33%
+     - +9.8 ps
+     - -30.4 ps (TNS -86.0)
+
+The flow takes the last (``repair_hold_ladder``), at the tree stage and in the ECO stage.
+
+The floorplan of ``2026-12-22-top-18`` went to the tree stage with the ladder: setup -99.4 ps at SS on the path from a copy-buffer flop, the end of scan chain 20, to the north-edge port ``scan_out[20]``, whose output buffer had joined the copy buffer's fence in the south band and drove 48.8 fF; hold +10.1 ps at FF; hold buffers 4,118 cells, 330.8 um2, 10.90% of the top's cells; tap skew 15.0 ps nominal.
+
+Routing, ECO and the routed top
+-------------------------------
+
+Global routing of ``2026-12-22-top-18`` ended with no overflow after 11 extra iterations, and detailed routing with no violation. On the extracted wires the taps spread over 34.4 ps nominal before the trim; the route stage's trim, which balances the partitions' taps among themselves, swapped the lookup branch's driver and split buffer to LVT and left 21.6 ps, with the top's tap 12.6 ps after the latest partition tap. The ECO stage now puts the top's tap back in its window by the Vt of the top branch's buffers: ``htree_top_split`` went to LVT, and the tap skew was 9.1 ps.
+
+The ECO started from setup +7.9 ps at SS and hold -6.5 ps at FF (TNS -8.4 ps). Its first run stopped in detailed routing on a pin without an access point::
+
+    [ERROR DRT-1231] Pin u_hub/u_core/tbl_req_wdata\[51\]$_DFFE_PP_/SE does not have access point
+
+a net that the ECO had not touched, beside a cell that it had added. A second detailed route in the same session, after destroying that cell's wires, started from 5,988 violations and stopped at 373 after its 64 iterations. The ECO now destroys, before it routes, the wires of the signal nets of every cell within a row and 1 um of a changed cell: 251 cells added or resized, 2,271 cells beside them, 4,007 nets routed again, 5,540 violations after the first pass and none at the end.
+
+.. list-table:: The routed top, ``6_final`` report (extracted)
+   :header-rows: 1
+
+   * - figure
+     - ``2026-12-22-top-12``
+     - ``2026-12-22-top-18``
+   * - setup WNS at SS
+     - +7.6 ps (sign-off)
+     - +9.1 ps
+   * - hold WNS at FF
+     - +9.0 ps (sign-off)
+     - +1.0 ps
+   * - hold buffers, share of the top's cells
+     - 4,061 cells, 13.36%
+     - 4,319 cells, 342.6 um2, 11.24%
+   * - tap skew, nominal / derated
+     - 10.3 / 41.7 ps
+     - 6.7 / 39.2 ps
+   * - top port registers from the top tap, SS / FF
+     - 299.4 ps mean at SS
+     - 290.8 / 179.0 ps mean (247.9 to 348.7 at SS)
+
+The ECO's hold repair added 201 hold cells on the routed wires, which took the top's share from 10.90% at the tree stage to 11.24%.
+
+Sign-off and own checks of ``2026-12-22-top-18``
+------------------------------------------------
+
+``signoff run signoff/mre_top.toml -j 8 --record``: SIGNOFF OPEN, 27 checks passed (DRC, LVS, routing, grid, ir, slack, bench, gatesim, equivalence and the rest); open: clocks and electrical. Setup +7.337 ps, hold +1.047 ps, power 134.91 mW. The static drop passes: the own IR-sum check reads the top at 1.218% on VDD and 0.984% on VSS (10.135% and 7.485% in ``2026-12-22-top-12``), summed over the levels 1.550% and 1.330% against 3%. The clock-pin slew item that failed in ``2026-12-22-top-12`` passes. The two open items::
+
+    fail port_skew/func/SS/core_clk: 0.042746 ns (at most 0.042), u_copy_buffer3/copy_last$_SDFFE_PP0P_/CLK at 0.4315, mean 0.4742; 17 of 705 port registers over
+    fail slew/func/SS: 8 pins over; worst wire3171/A 0.5501 ns (at most 0.32), wire3173/A 0.5385 ns (at most 0.32)
+
+The slew misses sit at the inputs of seven repeaters after nets of about 220 um across the north band (x = 119 to 341 um), each driven by a BUFx2 that the ECO stage's ``repair_design`` added; that repair ran without the 100 um wire rule of the earlier stages. Two attempts to hold it to the rule were not kept: in ``2026-12-22-top-19`` the ECO added its cells, detailed routing started from 6,835 violations and ended clean, but the top's tap came 27.5 ps earlier, the tap skew went to 27.0 ps and setup to -110.5 ps at SS (TNS -1,879.9 ps); ``2026-12-22-top-20``, which also kept the clock nets out of the nets routed again, changed the same 317 cells and started routing from the same 6,835 violations, and was stopped. The cause of the tap's move was not found. The routed database of ``2026-12-22-top-18`` stands.
+
+The project's own checks on the sign-off outputs of ``2026-12-22-top-18``, ``2026-12-22-slice-14`` and ``2026-12-22-lookup-17`` (``make -k checks``, ``make SIM_STAGE=6_final check-scan``, ``make check-xreset``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - shift mode closed at SS and FF; func mode misses setup at SS by 20.0 ps from ``u_slice0/u_queue.g_entry[2].job[94]`` to the top port ``scan_out[3]`` and by 10.2 ps from ``u_slice3`` to ``scan_out[16]``, and hold at FF by 4.3 ps from the top input ``copy2_ready`` to ``u_copy_buffer2/fifo_count[0]``
+   * - clock targets
+     - tap skew 5.8 ps nominal (39.4 derated); port-register skew 131.3 ps nominal, 179.6 ps derated against 100 ps (missed); insertion delay 548.0 ps nominal, 575.4 ps derated against 595 ps
+   * - design targets
+     - hold cells: top 12.11% of its cells (4,631 cells, 369.7 um2, missed), slice 7.91%, lookup 4.20%, all levels with four slices counted 8.58%; SLVT 0%; widest plain top area 11.880 um
+   * - IR sum
+     - passed: 1.550% on VDD, 1.330% on VSS
+   * - scan shift
+     - passed: 4 slice chains, 4 lookup chains and 25 flat top chains shift
+   * - four-state reset
+     - passed
+
+Port-register latencies at SS by level (nominal, ps): slices 446.6 to 453.5 mean, lookup 452.8, top 473.5 (430.8 to 531.4). The top's registers set the skew across the hierarchy: their spread from the one top tap is about 100 ps at SS, against about 35 ps in each partition.
+
+Why the flow and the flat check disagree on top port paths: every port budget in the SDC stands on the register nearest the mean clock arrival that the session sees (``at_mean_arrival``). In the top's own flow and sign-off the partitions are timing views, so the mean is that of the top's own registers; in the flat check it is the mean of every level's registers, most of them in the partitions. The top's registers come about 20 ps after the partitions' at SS and 40 ps after them at FF, so the flat reference comes earlier: outputs lose setup at SS, inputs lose hold at FF. The flat check is the truer of the two. The flow cannot see the partitions' registers, so the two agree only as far as the top's tree lands its registers on the partitions' (DR-34).
