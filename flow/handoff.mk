@@ -174,3 +174,18 @@ handoff-bad: scripts/handoff_manifest.py
 	grep "MISS: mre_slice LEF: .*empty.lef is empty" $(HANDOFF_WORK)/bad/manifest.log
 	grep "MISS: mre_slice Liberty SS: .*missing.lib is missing" $(HANDOFF_WORK)/bad/manifest.log
 	@echo "handoff_manifest refused the empty and the missing view, as it must"
+
+# COMMITTED PORT BUDGETS
+# The budget SDC and the sign-off port limits of each partition, written
+# into constraints/ and signoff/ from the tables of a finished hand-off.
+# BUDGET_TABLES names its work/budgets folder and BUDGET_RUN the run that
+# made it. Nothing is rebuilt first, and CI does not run it.
+BUDGET_TABLES ?= $(HANDOFF_WORK)/budgets
+BUDGET_RUN ?=
+
+.PHONY: budgets
+budgets:
+	@test -n "$(BUDGET_RUN)" || { echo "FAILED: name the run of $(BUDGET_TABLES) in BUDGET_RUN"; exit 1; }
+	$(PYTHON) scripts/port_budgets.py $(foreach run,$(FLAT_RUNS),--table $(run)=$(BUDGET_TABLES)/$(run).tsv) \
+	  --sdc 'constraints/{partition}.budget.sdc' --toml 'signoff/{partition}.budget.toml' \
+	  --source "run $(BUDGET_RUN)" --remake "make budgets"
