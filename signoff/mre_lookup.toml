@@ -1,4 +1,4 @@
-include = "signoff/mre_lookup.limits.toml"
+include = ["signoff/mre_lookup.limits.toml", "signoff/mre_lookup.budget.toml"]
 design = "designs/mre_lookup.json"
 
 [files]
@@ -8,17 +8,19 @@ gds = "build/mre_lookup/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mre_lookup.func.sdc"]
+sdc = ["constraints/mre_lookup.func.sdc", "constraints/mre_lookup.budget.sdc"]
+vars = { budget_mode = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mre_lookup.shift.sdc"]
+sdc = ["constraints/mre_lookup.shift.sdc", "constraints/mre_lookup.budget.sdc"]
+vars = { budget_mode = "shift" }
 
-# Starting budgets of 45% of the period on every port; to be refined from placed top timing.
+# The budget SDC replaces the port delays of the mode's SDC with the budgets that the routed top
+# leaves the partition. The included budget limits hold each port group to them in each mode, so
+# this entry gives no delay and a port outside every group fails.
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 45]
-output_pct = [0, 45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
