@@ -67,3 +67,5 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-release-1,mre_slice,release 1.0 (clean clone of c64bcf2; SIGNOFF PASS),37.4,0.0,2.9,0,0,1566.7,release-1.0.rst
 2026-12-23-release-1,mre_lookup,release 1.0 (clean clone of c64bcf2; SIGNOFF PASS),39.3,0.0,2.1,0,0,1495.7,release-1.0.rst
 2026-12-23-release-1,mre_top,release 1.0 (clean clone of c64bcf2; SIGNOFF FAIL on slack; record and pending row stale),-8.3,-8.3,8.6,0,0,3049.7,release-1.0.rst
+2026-12-23-budgets-1,mre_slice,sign-off timing against the committed port budgets (release database of c64bcf2; every timing check passes),13.6,0.0,2.9,,,,port-budgets.rst
+2026-12-23-budgets-1,mre_lookup,sign-off timing against the committed port budgets (release database of c64bcf2; every timing check passes),39.3,0.0,0.5,,,,port-budgets.rst

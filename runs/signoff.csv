@@ -7,7 +7,7 @@ mre_lookup,core_area_um2,13403.3
 mre_lookup,die_area_um2,13970
 mre_lookup,excepted_endpoints,0
 mre_lookup,exceptions,2
-mre_lookup,hold_slack_ns,0.002128
+mre_lookup,hold_slack_ns,0.000495
 mre_lookup,period_ns,0.84
 mre_lookup,power_mw,52.0841
 mre_lookup,setup_slack_ns,0.03931
@@ -22,10 +22,10 @@ mre_slice,core_area_um2,4529.83
 mre_slice,die_area_um2,4827.17
 mre_slice,excepted_endpoints,0
 mre_slice,exceptions,2
-mre_slice,hold_slack_ns,0.005703
+mre_slice,hold_slack_ns,0.002856
 mre_slice,period_ns,0.84
 mre_slice,power_mw,19.9134
-mre_slice,setup_slack_ns,0.030966
+mre_slice,setup_slack_ns,0.013598
 mre_slice,synth_cells,6290
 mre_slice,timed_endpoints,10956
 mre_slice,wire_length_um,58027
