@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] top_corners.tcl]
-set ::clock_tree_built 1
 
 # VT CLOSING
 # The ECO routes every signal net again after its repairs, which it times
@@ -10,13 +9,14 @@ set ::clock_tree_built 1
 # footprint and wire. The swaps are written for the final stage, which
 # applies them to the ECO database, because extraction drops the router's
 # patches from the session's database.
-load_stage 6_eco
+load_routed_stage 6_eco
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_close.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_close.spef
 }
+read_port_constraints
 
 set tags [lmap vt $::env(VT_LIST) {string map {VT ""} $vt}]
 set setup_margin 3.0
@@ -75,9 +75,16 @@ puts [format "Close: setup %.1f ps, hold %.1f ps before" [worst max] [worst min]
 foreach {side tag limit} [list max [lindex $tags end] $setup_margin min [lindex $tags 0] 0.0] {
   for {set round 1} {$round <= 8} {incr round} {
     set changed 0
+    # A swap retimes the design and frees the paths found before it, so
+    # each path's endpoint and cells are taken out first.
+    set candidates {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 20 -slack_max $limit -sort_by_slack] {
-      set endpoint [get_property $path endpoint]
-      foreach inst [data_cells $path] {
+      lappend candidates [list [get_full_name [get_property $path endpoint]] [data_cells $path]]
+    }
+    foreach candidate $candidates {
+      lassign $candidate endpoint_name cells
+      set endpoint [sta::find_pin $endpoint_name]
+      foreach inst $cells {
         set cell [flavour $inst $tag]
         if {$cell ne ""} {
           incr changed [try_swap $inst $cell $endpoint $side]

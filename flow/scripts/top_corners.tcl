@@ -370,9 +370,13 @@ proc repair_hold_ladder {} {
 # own after the leaf buffer, as the tree stage pads its leaves; a smaller
 # leaf buffer made them earlier still, since its lighter input speeds the
 # net ahead of it (2.6 ps earlier from BUFx16f to BUFx12f). A late leaf
-# goes to the faster flavour. A round stays only if it narrows the window
-# and no changed leaf's clock slew passes 65 ps at SS (about 50 ps at TT,
-# against sign-off's 60 ps) or what it was. On the
+# goes to the faster flavour. A round stays only if it shrinks the sum of
+# how far the window is passed, each side at each corner, and no changed
+# leaf's clock slew passes 65 ps at SS (about 50 ps at TT, against
+# sign-off's 60 ps) or what it was. A round judged by the worst side alone
+# was undone when the pads brought the SS early side into the window,
+# because the FF late side, which no pad moves, stayed at +39.8 ps, and
+# sign-off found 11 registers early at SS (run 2026-12-23-release-1). On the
 # run-18 database this took the window from -37.9/+44.2 ps to -32.8/+31.8
 # ps in three rounds. The tree stage trims on estimated wires, so that the
 # pads are placed and routed with the rest, and the ECO stage trims what
@@ -436,12 +440,14 @@ proc leaf_slew {driver} {
 }
 
 # Distance of each window register from its corner's mean, in ps: positive
-# is late. Returns {worst_early worst_late} over SS and FF and the
-# registers outside the window by leaf driver and side.
+# is late. Returns {worst_early worst_late} over SS and FF, the registers
+# outside the window by leaf driver and side, and how far the window is
+# passed, summed over both sides at both corners.
 proc window_state {pins} {
   set outside [dict create]
   set worst_early 0.0
   set worst_late 0.0
+  set excess 0.0
   foreach corner {SS FF} {
     set arrivals [port_arrivals $pins $corner]
     set values [dict values $arrivals]
@@ -462,20 +468,20 @@ proc window_state {pins} {
         }
       }
     }
+    set early [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+    set late [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+    set excess [expr {$excess + max(0.0, -$early - $::port_window) + max(0.0, $late - $::port_window)}]
     puts [format "ECO: %s %d window registers at %.1f ps mean (%+.1f to %+.1f)" $corner [llength $values] $mean \
-      [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+      $early $late]
   }
-  return [list $worst_early $worst_late $outside]
+  return [list $worst_early $worst_late $outside $excess]
 }
 
 # A late leaf goes to the faster flavour. The registers of an early leaf
 # that lie outside the window get a buffer of their own after the leaf
 # buffer, as the tree stage pads its leaves: a smaller leaf buffer made them
 # earlier still, since its lighter input speeds the net ahead of it (run
-# 2026-12-22-top-18, 2.6 ps earlier from BUFx16f to BUFx12f). A change
-# stays only if it narrows its side of the window without widening the
-# other past the window, and the leaf's clock slew stays within its design
-# figure or no worse than it was.
+# 2026-12-22-top-18, 2.6 ps earlier from BUFx16f to BUFx12f).
 # A pad is taken out by moving its loads back onto the leaf net.
 proc remove_pad {pad leaf_output} {
   set leaf [$leaf_output getNet]
@@ -494,8 +500,7 @@ proc trim_port_window {} {
   set pins [window_registers]
   set tags [lmap vt $::env(VT_LIST) {string map {VT ""} $vt}]
   for {set round 1} {$round <= 3} {incr round} {
-    lassign [window_state $pins] early late outside
-    set worst [expr {max(-$early, $late)}]
+    lassign [window_state $pins] early late outside excess
     puts [format "ECO: port window round %d, %+.1f ps early and %+.1f ps late at worst, %d leaves outside" \
       $round $early $late [dict size $outside]]
     if {[dict size $outside] == 0} {
@@ -532,7 +537,7 @@ proc trim_port_window {} {
       }
     }
     {*}$::window_refresh
-    lassign [window_state $pins] trial_early trial_late
+    lassign [window_state $pins] trial_early trial_late trial_outside trial_excess
     set trial_slew 0.0
     set slew_over 0
     foreach driver $slews bound $before_slew {
@@ -543,7 +548,7 @@ proc trim_port_window {} {
         set slew_over 1
       }
     }
-    if {[llength $undo] == 0 || max(-$trial_early, $trial_late) >= $worst - 0.1 || $slew_over} {
+    if {[llength $undo] == 0 || $trial_excess >= $excess - 0.1 || $slew_over} {
       puts [format "ECO: port window round %d undone: %+.1f/%+.1f ps, clock slew up to %.1f ps" \
         $round $trial_early $trial_late $trial_slew]
       foreach command [lreverse $undo] {
@@ -553,4 +558,28 @@ proc trim_port_window {} {
       return
     }
   }
+}
+
+
+# PORT CONSTRAINTS
+# at_mean_arrival picks its reference register when the SDC is read, so a
+# routed stage loads without it and reads it once the parasitics are in.
+# Read at load, with no wires, it took u_copy_buffer2/head_data[106], which
+# arrived at 510.1 ps at SS once the wires were read, 15.5 ps before the
+# register nearest the mean that sign-off takes. The last stages then timed
+# copy3_ready to the third copy buffer's head clock gate at +7.3 ps, and
+# sign-off at -8.3 ps (run 2026-12-23-release-1).
+proc load_routed_stage {stage} {
+  set ::clock_tree_built 0
+  load_stage $stage
+}
+
+proc read_port_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  if {[llength [get_ports -quiet scan_en]] > 0} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
+  set_propagated_clock [all_clocks]
 }

@@ -21,8 +21,18 @@ balance_taps {estimate_parasitics -placement}
 # registers. The gates are LVT, which shortens that stage by a fifth.
 set tap_net [$block findNet clk_tap_top]
 lassign [centre_of [[$block findInst htree_tap_top] getBBox]] tap_x tap_y
+#
+# The registers stand in two bands, north and south of the partitions, and
+# get a root each. From one root the tree put its second level in the
+# south band and drove the north band's leaves from there across the
+# partitions: those leaves came up to 100 ps after the south band's, and
+# the top's registers spread from 248 to 353 ps after the tap (run
+# 2026-12-23-top-22).
+set core_box [$block getCoreArea]
+set middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
 set gate_clocks {}
-set register_clocks {}
+set north_clocks {}
+set south_clocks {}
 set gated_nets {}
 foreach iterm [$tap_net getITerms] {
   set inst [$iterm getInst]
@@ -33,27 +43,91 @@ foreach iterm [$tap_net getITerms] {
     replace_cell [$inst getName] [regsub {_[RL]$} [[$inst getMaster] getName] _L]
     lappend gate_clocks $iterm
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  } elseif {[lindex [$inst getLocation] 1] > $middle} {
+    lappend north_clocks $iterm
   } else {
-    lappend register_clocks $iterm
+    lappend south_clocks $iterm
   }
 }
 set register_root [clock_buffer top_clock_registers BUFx16f_ASAP7_75t_L [expr {$tap_x - 2.0}] $tap_y]
+set south_root [clock_buffer top_clock_south BUFx16f_ASAP7_75t_L [expr {$tap_x - 2.0}] $tap_y]
 set gate_root [clock_buffer top_clock_gates BUFx16f_ASAP7_75t_L [expr {$tap_x - 2.0}] $tap_y]
-make_clock_net clk_top_registers $register_root $register_clocks
+make_clock_net clk_top_registers $register_root $north_clocks
+make_clock_net clk_top_south $south_root $south_clocks
 make_clock_net clk_top_gates $gate_root $gate_clocks
-[$register_root findITerm A] connect $tap_net
-[$gate_root findITerm A] connect $tap_net
-set tree_nets [concat clk_top_registers clk_top_gates $gated_nets fab_clk]
-puts "Top tree: [llength $gate_clocks] clock gates, [llength $register_clocks] registers on the tap"
+foreach root [list $register_root $south_root $gate_root] {
+  [$root findITerm A] connect $tap_net
+}
+set tree_nets [concat clk_top_registers clk_top_south clk_top_gates $gated_nets fab_clk]
+puts "Top tree: [llength $gate_clocks] clock gates, [llength $north_clocks] registers north and\
+  [llength $south_clocks] south on the tap"
 
 # The tree's buffers are RVT. The top's tree spans the strip and has more
 # wire than a partition's, which keeps its FF latency high against SS; RVT
 # buffers slow down more at SS than LVT ones and bring the two corners'
-# ratio closer to the partitions' (0.59 against 0.61, runs record).
+# ratio closer to the partitions' (0.59 against 0.61, runs record). The
+# gated branches go to LVT below, where they set the latest registers.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_R \
   -buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R" -sink_clustering_enable -apply_ndr none
 join_fences
 legalise_in_fences
+
+# FAR SINKS
+# Sink clustering left three registers 93 to 123 um from their leaf buffer
+# (run 2026-12-23-top-22, tree stage): u_copy_buffer2/copy_error sat on the
+# reset pipeline's leaf and its clock pin slewed 87 ps at TT against 60.
+# A register farther than 60 um from its leaf buffer moves to the nearest
+# leaf of the same tree, ahead of the latency padding that evens them out.
+set far_sink_limit 60.0
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [$::block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves $tree [list $net {*}[centre_of [[$iterm getInst] getBBox]]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set moved_sinks 0
+set leaves [leaf_nets]
+dict for {tree nets} $leaves {
+  foreach leaf $nets {
+    lassign $leaf net driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_register $inst]} {
+        continue
+      }
+      lassign [centre_of [$inst getBBox]] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $far_sink_limit} {
+        continue
+      }
+      set best [list $distance $net]
+      foreach other $nets {
+        lassign $other other_net other_x other_y
+        set trial [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$trial < [lindex $best 0]} {
+          set best [list $trial $other_net]
+        }
+      }
+      if {[lindex $best 1] ne $net} {
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr moved_sinks
+        puts [format "Far sinks: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] $distance \
+          [[lindex $best 1] getName] [lindex $best 0]]
+      }
+    }
+  }
+}
+puts "Far sinks: $moved_sinks registers moved to a nearer leaf"
 estimate_parasitics -placement
 
 # LATENCY PADDING
@@ -119,7 +193,7 @@ puts [format "Latency padding: %d top registers at %.1f ps mean from the tap (%.
 # of that root, which saves most of the per-leaf buffers.
 proc root_of {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
-    if {$net in {clk_top_registers clk_top_gates}} {
+    if {$net in {clk_top_registers clk_top_south clk_top_gates}} {
       return $net
     }
     set driver ""
@@ -137,9 +211,32 @@ proc root_of {net} {
   return ""
 }
 
+# GATED BRANCHES
+# A register behind a clock gate is reached through the gates' branch, the
+# gate and the tree behind it, eight stages against the five or six of the
+# registers' own roots, and the gated registers came last, up to 321 ps
+# after the tap against 273 ps for the rest. Their buffers take the faster
+# flavour. At the tree stage this brought the top's port registers from
+# 258 to 322 ps after the tap down to 258 to 306 ps, and the hold cells from
+# 10.20 to 8.94% of the top's cell area (scratch runs from the placement
+# of run 2026-12-23-top-23).
+set gated_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![string match *_R $master]} {
+    continue
+  }
+  if {[root_of [[[$inst findITerm Y] getNet] getName]] eq "clk_top_gates"} {
+    replace_cell [$inst getName] [regsub {_R$} $master _L]
+    incr gated_buffers
+  }
+}
+puts "Gated branches: $gated_buffers clock buffers to the faster flavour"
+estimate_parasitics -placement
+
 set pads 0
 proc latest_leaves {} {
-  set latest [dict create clk_top_registers -Inf clk_top_gates -Inf]
+  set latest [dict create clk_top_registers -Inf clk_top_south -Inf clk_top_gates -Inf]
   dict for {net latencies} [leaf_latencies] {
     set root [root_of $net]
     if {$root ne ""} {
@@ -149,7 +246,7 @@ proc latest_leaves {} {
   }
   return $latest
 }
-foreach root {clk_top_registers clk_top_gates} {
+foreach root {clk_top_registers clk_top_south clk_top_gates} {
   set driver [$block findInst [string map {clk_top top_clock} $root]]
   lassign [centre_of [$driver getBBox]] x y
   for {set k 0} {$k < 12} {incr k} {

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] top_corners.tcl]
-set ::clock_tree_built 1
 
 # TIMING ECO
 # The global-route stage repairs nothing (see the route script), so the
@@ -7,7 +6,7 @@ set ::clock_tree_built 1
 # here, on the routed database with its extracted parasitics. The tap trim
 # chosen in the route stage is applied first; it swaps flavours of one
 # footprint, so the route stage's extraction still holds.
-load_stage 6_route
+load_routed_stage 6_route
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_propagated_clock [all_clocks]
@@ -15,6 +14,7 @@ source $build_dir/6_route.tap_trim.tcl
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_route.spef
 }
+read_port_constraints
 
 # TOP TAP
 # The route stage balances the partitions' taps among themselves on the
@@ -84,31 +84,54 @@ foreach inst [$block getInsts] {
 # a cell steps down to the next smaller delay cell while that helps setup.
 # The cell sits before a fork, and hold on the other branch then needs
 # delay of its own: hold repair, which keeps 10 ps of setup slack on the
-# paths it delays, puts that after the fork.
+# paths it delays, puts that after the fork. An HB1xp67 that still leaves
+# the path failing is taken out: one of 32 ps stood between copy3_ready's
+# input buffer and the fork to the third copy buffer's head clock gate,
+# whose clock comes some 200 ps before the registers', and the path missed
+# by 8.3 ps (run 2026-12-23-release-1).
 proc step_down_hold_cells {} {
   set ladder {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
-  set stepped 0
+  set candidates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0 -sort_by_slack] {
-    set endpoint [get_property [lindex [get_property $path points] end] pin]
+    set cells {}
     foreach point [get_property $path points] {
       set inst [$::block findInst [get_full_name [get_cells -quiet -of_objects [get_property $point pin]]]]
-      if {$inst eq "NULL" || ![regexp {(^|/)hold\d+$} [$inst getName]]} {
+      if {$inst ne "NULL" && [regexp {(^|/)hold\d+$} [$inst getName]]} {
+        lappend cells [$inst getName]
+      }
+    }
+    lappend candidates [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  set stepped 0
+  set removed 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint_name cells
+    set endpoint [sta::find_pin $endpoint_name]
+    foreach name $cells {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
         continue
       }
       while {[regexp {^(HB[2-4]xp67)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> cell vt]} {
         set current [[$inst getMaster] getName]
         set smaller [lindex $ladder [expr {[lsearch $ladder $cell] + 1}]]_ASAP7_75t_$vt
         set setup_before [get_property $endpoint slack_max]
-        replace_cell [$inst getName] $smaller
+        replace_cell $name $smaller
         if {[get_property $endpoint slack_max] <= $setup_before} {
-          replace_cell [$inst getName] $current
+          replace_cell $name $current
           break
         }
         incr stepped
       }
+      # remove_buffers takes out every buffer when it is given none.
+      if {[string match HB1xp67_* [[$inst getMaster] getName]] && [get_property $endpoint slack_max] < 0.0 &&
+          [llength [get_cells -quiet $name]] == 1} {
+        remove_buffers $name
+        incr removed
+      }
     }
   }
-  puts "ECO: $stepped delay cell steps down on setup paths"
+  puts "ECO: $stepped delay cell steps down and $removed delay cells removed on setup paths"
 }
 
 global_route -start_incremental
@@ -133,10 +156,14 @@ set_dont_use $delay_cells
 # the clock nets also kept out of the neighbours' nets, started from the
 # same 6,835 violations and was stopped. So the repair keeps no wire rule,
 # and buffers under BUFx5 are barred from it: what it drives here is a long
-# extracted net.
+# extracted net. The nets that it makes itself are timed on placement
+# estimates until the final extraction, and one of them ran 360 um from a
+# BUFx5 in the north band over slice 2 to the south-west corner, with a
+# slew of 0.446 ns at SS (run 2026-12-23-top-22, sign-off), so its wires
+# are held to 250 um, longer than any partition is wide.
 set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* BUFx4f_ASAP7_75t_*}]
 set_dont_use $weak_buffers
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 250
 unset_dont_use $weak_buffers
 # Setup is repaired to 5 ps, since the nets that the ECO routes again are
 # estimated here: repaired to 0 ps, copy2_ready to a copy error flag came

@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] top_corners.tcl]
-set ::clock_tree_built 1
-load_stage 6_eco
+load_routed_stage 6_eco
 source $build_dir/6_eco.vt_close.tcl
 set_propagated_clock [all_clocks]
 
@@ -29,6 +28,7 @@ write_spef $build_dir/6_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+read_port_constraints
 report_parasitic_annotation
 
 report_stage 6_final
