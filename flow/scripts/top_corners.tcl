@@ -477,7 +477,7 @@ proc window_state {pins} {
   return [list $worst_early $worst_late $outside $excess]
 }
 
-# A late leaf goes to the faster flavour. The registers of an early leaf
+# A late leaf's branch goes to the faster flavour. The registers of an early leaf
 # that lie outside the window get a buffer of their own after the leaf
 # buffer, as the tree stage pads its leaves: a smaller leaf buffer made them
 # earlier still, since its lighter input speeds the net ahead of it (run
@@ -494,6 +494,38 @@ proc remove_pad {pad leaf_output} {
   }
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $net
+}
+
+# The buffers from the top's tap down to a leaf, the leaf buffer first.
+# A late leaf's whole branch goes to the faster flavour: the branch of the
+# north band's registers carries five BUFx2 pads that the tree stage put
+# in on estimated wires, and once routed those registers came up to 50 ps
+# late at SS and on time at FF (run 2026-12-23-top-24), so a faster leaf
+# buffer alone moved them by a few ps.
+proc leaf_branch {driver} {
+  set branch {}
+  set inst $driver
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[string match htree_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend branch $inst
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set upstream ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
+      }
+    }
+    if {$upstream eq ""} {
+      break
+    }
+    set inst $upstream
+  }
+  return $branch
 }
 
 proc trim_port_window {} {
@@ -528,12 +560,25 @@ proc trim_port_window {} {
         lappend slews [sta::sta_to_db_inst $pad]
         lappend before_slew $::port_window_slew
         puts "ECO: leaf $name: [llength $loads] early port registers padded by $cell"
-      } elseif {$vt ne [lindex $tags end]} {
-        lappend before_slew [expr {max($::port_window_slew, [leaf_slew $driver])}]
-        replace_cell $name ${size}_ASAP7_75t_[lindex $tags end]
-        lappend undo [list replace_cell $name $current]
-        lappend slews $driver
-        puts "ECO: leaf $name to the faster flavour"
+      } else {
+        set fast [lindex $tags end]
+        set swapped 0
+        foreach buffer [leaf_branch $driver] {
+          set master [[$buffer getMaster] getName]
+          if {![regexp {^(BUFx\w+?)_ASAP7_75t_(\w+)$} $master -> size vt] || $vt eq $fast} {
+            continue
+          }
+          if {$buffer eq $driver} {
+            lappend before_slew [expr {max($::port_window_slew, [leaf_slew $driver])}]
+            lappend slews $driver
+          }
+          replace_cell [$buffer getName] ${size}_ASAP7_75t_$fast
+          lappend undo [list replace_cell [$buffer getName] $master]
+          incr swapped
+        }
+        if {$swapped > 0} {
+          puts "ECO: leaf $name and its branch, $swapped buffers to the faster flavour"
+        }
       }
     }
     {*}$::window_refresh
