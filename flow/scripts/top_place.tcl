@@ -148,8 +148,15 @@ foreach iterm [$enable_net getITerms] {
   dict lappend groups [[$inst getRegion] getName] \
     [list [expr {([$box xMin] + [$box xMax]) / 2}] "[$inst getName]/[[$iterm getMTerm] getName]"]
 }
+# The buffers join their fence as they are made. Left to join by their
+# nets, each copy buffer's top enable buffer went to the east station, whose
+# scan-enable buffers share its input net, and stood in the north band at
+# x = 342 to 435 um; the repair then drove the enable 360 um from there to
+# the south-west copy buffers, 0.457 ns of slew at SS against 0.32 ns (run
+# 2026-12-23-top-24, sign-off).
 set leaves 0
 dict for {fence loads} $groups {
+  set region [$block findRegion $fence]
   set leaf_pins {}
   set loads [lsort -real -index 0 $loads]
   for {set first 0} {$first < [llength $loads]} {incr first $leaf_size} {
@@ -157,12 +164,14 @@ dict for {fence loads} $groups {
     lassign [pins_centre $pins] x y
     set leaf [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_tag -load_pins [lmap pin $pins {sta::find_pin $pin}] \
       -location [list $x $y] -buffer_name scan_enable_${fence}_leaf]
+    $region addInst [sta::sta_to_db_inst $leaf]
     lappend leaf_pins [get_full_name $leaf]/A
     incr leaves
   }
   lassign [pins_centre $leaf_pins] x y
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_$primary_tag -load_pins [lmap pin $leaf_pins {sta::find_pin $pin}] \
-    -location [list $x $y] -buffer_name scan_enable_$fence
+  set root [insert_buffer -buffer_cell BUFx8_ASAP7_75t_$primary_tag -load_pins [lmap pin $leaf_pins {sta::find_pin $pin}] \
+    -location [list $x $y] -buffer_name scan_enable_$fence]
+  $region addInst [sta::sta_to_db_inst $root]
 }
 puts "Scan enable: [dict size $groups] fences, $leaves leaf buffers"
 join_fences
