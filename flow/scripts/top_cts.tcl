@@ -67,8 +67,13 @@ puts "Top tree: [llength $gate_clocks] clock gates, [llength $north_clocks] regi
 # buffers slow down more at SS than LVT ones and bring the two corners'
 # ratio closer to the partitions' (0.59 against 0.61, runs record). The
 # gated branches go to LVT below, where they set the latest registers.
+# Clustered by the buffer's load alone, the north band's leaves took 31 to
+# 42 registers over up to 93 um, and the clock pins at their ends slewed up
+# to 68.7 ps at TT against 60 ps (run 2026-12-23-top-24, sign-off), so a
+# leaf takes at most 20 registers within 40 um.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx16f_ASAP7_75t_R \
-  -buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R" -sink_clustering_enable -apply_ndr none
+  -buf_list "BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R" -sink_clustering_enable -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 -apply_ndr none
 join_fences
 legalise_in_fences
 
