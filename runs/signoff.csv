@@ -32,16 +32,16 @@ mre_slice,wire_length_um,58027
 mre_top,bench_first_copy_latency_cycles,12
 mre_top,bench_full_fanout_cycles_per_descriptor,16
 mre_top,bench_single_copy_cycles_per_descriptor,1
-mre_top,cell_area_um2,3050.33
+mre_top,cell_area_um2,3004.69
 mre_top,core_area_um2,44175
 mre_top,die_area_um2,45433
 mre_top,excepted_endpoints,484
 mre_top,exceptions,18
-mre_top,hold_slack_ns,0.008155
+mre_top,hold_slack_ns,0.009657
 mre_top,max_delays_ns,3.34
 mre_top,period_ns,0.84
 mre_top,power_mw,134.92
-mre_top,setup_slack_ns,0.001915
+mre_top,setup_slack_ns,0.035061
 mre_top,synth_cells,13542
 mre_top,timed_endpoints,19470
-mre_top,wire_length_um,166903
+mre_top,wire_length_um,165801

@@ -100,6 +100,8 @@ proc leaf_nets {} {
 }
 
 set moved_sinks 0
+set lone_sinks {}
+set lone_count 0
 set leaves [leaf_nets]
 dict for {tree nets} $leaves {
   foreach leaf $nets {
@@ -122,17 +124,47 @@ dict for {tree nets} $leaves {
           set best [list $trial $other_net]
         }
       }
-      if {[lindex $best 1] ne $net} {
+      if {[lindex $best 0] <= $far_sink_limit} {
         $iterm disconnect
         $iterm connect [lindex $best 1]
         incr moved_sinks
         puts [format "Far sinks: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] $distance \
           [[lindex $best 1] getName] [lindex $best 0]]
+      } else {
+        lappend lone_sinks [list $iterm $net $x $y]
       }
     }
   }
 }
 puts "Far sinks: $moved_sinks registers moved to a nearer leaf"
+
+# A register with no leaf of its tree within reach, such as a station's
+# job_valid flop beside the end slice's pin, 91 um from the nearest leaf
+# (81.3 ps of clock-pin slew at TT, run 2026-12-23-top-26, sign-off), gets a
+# leaf buffer of its own beside it, a copy of its leaf's buffer driven from
+# that leaf's input, so that it keeps about its leaf's latency.
+foreach sink $lone_sinks {
+  lassign $sink iterm net x y
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf [$other getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clk_lone_[incr lone_count]]
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set region [[$iterm getInst] getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $buffer
+  }
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  make_clock_net clknet_leaf_lone_${lone_count}_[regsub {^clknet_leaf_\d+_} [$net getName] ""] $buffer [list $iterm]
+  puts [format "Far sinks: %s on a leaf of its own at (%.1f, %.1f)" [[$iterm getInst] getName] $x $y]
+}
+if {[llength $lone_sinks] > 0} {
+  legalise_in_fences
+}
 estimate_parasitics -placement
 
 # LATENCY PADDING
