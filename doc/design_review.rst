@@ -183,8 +183,8 @@ Findings
    * - DR-34
      - The top's own tree reaches copy buffers up to about 330 um from its tap, farther than any H-tree branch, within the same 300 ps target, so the top's port registers may sit well after the partitions'.
      - moderate
-     - Open, a listed miss after the attempts in the top closure record (section Clock tree). The top's tree is mostly wire and falls only to about 0.61 of its SS latency at FF, against 0.53 for the partitions', and no tree from one tap came under about 300 ps at SS (seven tree builds of the last pass). The top's branch of the H-tree is now tuned to balance its port registers against the partitions' at SS and FF within the tap-skew limit, and hold is repaired with a ladder of delay cells. In ``2026-12-22-top-18`` the top's port registers still come about 20 ps after the partitions' at SS and 40 ps after them at FF, spread from 431 to 531 ps at SS, so the port-register skew across the hierarchy is 131.3 ps nominal and 179.6 ps derated against 100 ps, and the top's hold cells are 12.11% of its cell area. A second pass trims the window of the top's port registers with pad buffers and Vt (``2026-12-23-top-22``): flat timing then closes in both modes, but the skew across the hierarchy is 136.4 ps nominal and 185.3 ps derated and the hold cells 12.13%.
-     - top runs ``2026-12-22-top-14`` to ``2026-12-23-top-22``; own clock-targets and design-targets checks on ``2026-12-22-top-18`` and ``2026-12-23-top-22``
+     - Open, a listed miss after the attempts in the top closure record (sections Clock tree and Third pass). The top's tree is mostly wire and falls only to about 0.61 of its SS latency at FF, against 0.53 for the partitions', and no tree from one root came under about 300 ps at SS. In the third pass the registers get a root for each band, the gated branches go to LVT, and a late leaf's whole branch goes to LVT in the port-window trim: in ``2026-12-23-top-26`` the top's port registers lie from 414.8 to 471.2 ps at SS against 433.2 to 468.9 ps in the partitions, so the skew across the hierarchy is 84.3 ps nominal and 128.6 ps derated against 100 ps (134.3 and 183.6 ps in the release of commit c64bcf2), and the top's hold cells are 10.49% of its cell area (12.10% before).
+     - top runs ``2026-12-22-top-14`` to ``2026-12-23-top-26``; own clock-targets and design-targets checks on ``2026-12-22-top-18``, ``2026-12-23-top-22`` and ``2026-12-23-top-26``
    * - DR-35
      - The hold-buffer share was derived against the planned 14,125 um2 of cells. Against the measured 9,300 um2 the same buffers are 3 to 6% of cell area.
      - minor

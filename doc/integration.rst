@@ -6,15 +6,15 @@ Matelica-MRE is delivered as one hard block, ``mre_top``: a strip that sits betw
 Figures
 -------
 
-The figures of the routed block are kept in this table alone, apart from the port budgets and the open items, which have tables of their own. They come from the release run ``2026-12-23-release-1``, a clean build of commit c64bcf2; the column of ``2026-12-22-top-18`` shows what changed since the last pass.
+The figures of the routed block are kept in this table alone, apart from the port budgets and the open items, which have tables of their own. They come from the release runs ``2026-12-23-release-1`` (commit c64bcf2) and ``2026-12-23-release-2`` (commit 1482e29), each a clean build.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - figure
-     - ``2026-12-22-top-18``
      - release 1.0
+     - release 1.1
    * - ``mre_top`` outline
      - 468.72 x 96.93 um (4.84:1); the lookup stands 2.16 um lower than the slices
      - the same
@@ -31,20 +31,20 @@ The figures of the routed block are kept in this table alone, apart from the por
      - bump pads, 16 um squares on a 40 um checkerboard in three rows of twelve: 18 for VDD and 18 for VSS
      - the same
    * - mean ``core_clk`` latency at the top's port registers, SS (sign-off)
-     - 474.2 ps (431.5 ps earliest)
      - 482.1 ps (438.8 ps earliest)
-   * - mean ``core_clk`` latency at the partitions' port registers, SS (own check)
-     - 446.6 to 453.5 ps
-     - 452 to 472 ps (east slices earliest)
+     - 444.8 ps (474.6 ps latest)
+   * - ``core_clk`` latency at the partitions' port registers, SS (own check)
+     - 452 to 472 ps mean by partition (east slices earliest)
+     - 447.0 to 457.3 ps mean by partition, 430.8 to 470.1 ps in all
    * - latest ``core_clk`` arrival at any clock pin, SS
-     - 548.0 ps nominal, 575.4 ps derated (limit 595 ps derated)
-     - 559.4 ps nominal, 587.4 ps derated
+     - 559.4 ps nominal, 587.4 ps derated (limit 595 ps derated)
+     - 495.1 ps nominal, 519.9 ps derated
    * - H-tree tap skew, SS nominal
-     - 5.8 ps (limit 20 ps)
-     - 13.0 ps
+     - 13.0 ps (limit 20 ps)
+     - 6.2 ps
    * - power, all levels together (sign-off, SRAMs estimated)
      - 134.9 mW
-     - 134.9 mW
+     - 135.2 mW
    * - current per rail at 0.7 V
      - 193 mA
      - 193 mA
@@ -53,16 +53,16 @@ The figures of the routed block are kept in this table alone, apart from the por
      - 1.218% / 1.550%
    * - static drop, top / summed over the levels, VSS
      - 0.984% / 1.330%
-     - 0.984% / 1.330%
+     - 0.985% / 1.330%
    * - static drop, slice / lookup, VDD
      - 0.325% / 0.332%
      - 0.325% / 0.332%
    * - sign-off setup / hold WNS of the top
-     - +7.3 ps at SS / +1.0 ps at FF
      - -8.3 ps at SS / +8.6 ps at FF
+     - +26.9 ps at SS / +10.6 ps at FF
    * - flat worst setup / hold slack
-     - -20.0 ps at SS (func) / -4.3 ps at FF (func); shift mode closed
      - +4.3 ps at SS (func) / -1.2 ps at FF (func); shift mode closed
+     - +10.2 ps at SS (func) / +2.5 ps at FF (func); shift mode closed
 
 The power and current figures rest on the SRAMs' abstract models, with 3 mW counted for each macro, so they are estimates.
 
@@ -106,7 +106,7 @@ The budgets below are what the routed top leaves each partition, taken from the 
 
 The budget SDC of each partition is committed beside the partition's constraints, written by ``make budgets`` from the tables of that hand-off. The partition's sign-off reads it after the mode's own SDC, so its port delays replace the starting budgets of 45% of the period (378 ps in func mode, 4,500 ps in shift mode). The partition's flow still reads only the mode's own SDC, which is the column headed today in the tables. The port limits in the partition's sign-off configuration are generated with the budget SDC and hold every port group to its budget in each mode. A group that the flat top does not time keeps the delays of the mode's SDC: the scan enable in both modes, and the scan input and output in shift mode.
 
-Both partitions pass sign-off timing against these budgets in run ``2026-12-23-budgets-1``, ``signoff run --only timing`` on the release databases of commit c64bcf2. Its record, Partition sign-off against the port budgets, gives the setup and hold WNS of every mode and corner.
+Both partitions pass sign-off timing against these budgets in run ``2026-12-23-budgets-1``, ``signoff run --only timing`` on the release databases of commit c64bcf2, and are SIGNOFF PASS with them in the full sign-off of release 1.1 (``2026-12-23-release-2``). Its record, Partition sign-off against the port budgets, gives the setup and hold WNS of every mode and corner.
 
 - An input's arrival is read at the first cells inside the partition, and an output's required time at its driver inside, so the top's whole wire counts as outside.
 - In shift mode the flat session passes no clock through a clock gate whose scan enable is held at 1, so most partition registers have no clock arrival there. The shift figures therefore cover only the registers outside the clock gates, and groups shown with no path were not timed at all.
@@ -526,7 +526,7 @@ The flat reports and the budgets read each level's sign-off output (its exported
 Open items
 ----------
 
-The first four items come from the sign-off of the release run, the next three from the project's own checks of the same run, and the last three from the hand-off runs. The pending list of the sign-off configuration carries each with its figure.
+Every level of release 1.1 is SIGNOFF PASS, also under the release bars. The first two items come from the project's own checks of that release run, the rest from the hand-off runs. The pending list of the sign-off configuration carries the first two with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -534,22 +534,12 @@ The first four items come from the sign-off of the release run, the next three f
 
    * - item
      - figure
-   * - top sign-off
-     - SIGNOFF FAIL on slack, electrical and record, open on clocks; both partitions SIGNOFF PASS
-   * - top setup
-     - -8.3 ps at SS in func mode from ``copy3_ready`` to the third copy buffer's head clock gate (the flow read +7.3 ps, with its input delay counted from a register 15.5 ps earlier than sign-off's)
-   * - top port skew and clock-pin slew
-     - port skew 43.3 ps against 42 ps on 11 of 705 port registers; slew 87.9 ps at TT against 60 ps on ``u_copy_buffer2/copy_error``, clocked from a leaf buffer 118 um away
-   * - record and pending list of the release commit
-     - the release commit still held the recorded figures of ``2026-12-22-top-18`` (wire length 2.1% over the release's) and a max-slew row that no longer fails; both were renewed after it
-   * - flat hold
-     - -1.2 ps at FF in func mode from the input ``scan_in[21]`` to ``u_station_west/job_valid[1]`` (scan input of a station flop)
    * - port-register skew across the hierarchy
-     - 134.3 ps nominal (budget 45 ps) and 183.6 ps derated against 100 ps (design review DR-34)
+     - 89.2 ps nominal (budget 45 ps) and 133.7 ps derated against 100 ps (design review DR-34); the top's port registers run from 414.9 to 473.8 ps at SS
    * - hold cells of the top
-     - 12.10% of the top's own cell area against 10% (8.59% over all levels)
+     - 10.35% of the top's own cell area against 10% (8.09% over all levels)
    * - partition port budgets
-     - both partitions pass sign-off timing against the committed budgets (run ``2026-12-23-budgets-1``), but their flow still times the ports at 378 ps, and the slice's own check reads the path from its pin ``scan_in[1]`` at +24.7 ps where the flat check reads +4.3 ps (SS, func mode)
+     - both partitions are signed off against the committed budgets (runs ``2026-12-23-budgets-1`` and ``2026-12-23-release-2``), which come from the flat timing of release 1.0; their flow still times the ports at 378 ps, and the slice's own check reads the path from its pin ``scan_in[1]`` at +24.7 ps where the flat check reads +4.3 ps (SS, func mode)
    * - flat timing in shift mode
      - most register clock pins behind clock gates have no clock arrival in the flat session, so shift-mode flat timing covers only the registers outside the clock gates
    * - SRAM views

@@ -69,3 +69,12 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-release-1,mre_top,release 1.0 (clean clone of c64bcf2; SIGNOFF FAIL on slack; record and pending row stale),-8.3,-8.3,8.6,0,0,3049.7,release-1.0.rst
 2026-12-23-budgets-1,mre_slice,sign-off timing against the committed port budgets (release database of c64bcf2; every timing check passes),13.6,0.0,2.9,,,,port-budgets.rst
 2026-12-23-budgets-1,mre_lookup,sign-off timing against the committed port budgets (release database of c64bcf2; every timing check passes),39.3,0.0,0.5,,,,port-budgets.rst
+2026-12-23-top-23,mre_top,GDS (routed stages read the SDC after their parasitics; one-root tree; close and final run by hand after the ECO; hold -8.4 ps at FF on clock pads timed without wires; not kept),4.5,0.0,-8.4,0,0,3045.3,top-closure.rst
+2026-12-23-top-24,mre_top,GDS and sign-off (two roots; LVT gated branches; far sinks moved; SIGNOFF FAIL on electrical; open clocks),4.8,0.0,11.1,0,0,2998.0,top-closure.rst
+2026-12-23-top-25,mre_top,ECO (branch trim; stopped by hand after the ECO; superseded by top-26),,,,0,0,,top-closure.rst
+2026-12-23-budgets-2,mre_slice,full sign-off against the committed port budgets on the main build (first try failed DRC and LVS on a GDS older than its database),13.6,0.0,2.9,,0,1566.7,top-closure.rst
+2026-12-23-budgets-2,mre_lookup,full sign-off against the committed port budgets on the main build (SIGNOFF PASS),39.3,0.0,0.5,,0,1495.7,top-closure.rst
+2026-12-23-top-26,mre_top,GDS and sign-off (scan-enable buffers in their fences; leaves of 20 within 40 um; SIGNOFF FAIL on levels and a stale pending row; open clock-pin slew on 2 pins),35.7,0.0,10.6,0,0,3000.8,top-closure.rst
+2026-12-23-release-2,mre_slice,release 1.1 (clean clone of 1482e29; SIGNOFF PASS and PASS under --release; ports timed against the budgets),13.6,0.0,2.9,0,0,1566.7,release-1.1.rst
+2026-12-23-release-2,mre_lookup,release 1.1 (clean clone of 1482e29; SIGNOFF PASS and PASS under --release; ports timed against the budgets),39.3,0.0,0.5,0,0,1495.7,release-1.1.rst
+2026-12-23-release-2,mre_top,release 1.1 (clean clone of 1482e29; SIGNOFF PASS and PASS under --release),26.9,0.0,10.6,0,0,3002.2,release-1.1.rst

@@ -347,3 +347,108 @@ The own checks on the sign-off outputs of ``2026-12-23-top-22``, ``2026-12-22-sl
      - 1.550 / 1.330%
 
 Flat timing now closes at SS and FF in both modes. The top's port registers at SS lie from 434.2 to 540.3 ps (mean 476.9), the west slices' at 470 ps mean and the east slices' at 452 ps, so the skew across the hierarchy is set by the top's late registers in the centre station and the east slices' early taps.
+
+Third pass: one port reference, two roots, and the branches' flavour
+---------------------------------------------------------------------
+
+The release run (``2026-12-23-release-1``) missed setup by 8.3 ps at SS on ``copy3_ready`` to the third copy buffer's head clock gate, where the flow's final report read +7.3 ps. Both count the input delay from the register that ``at_mean_arrival`` picks, nearest the mean clock arrival. The flow picked it when it loaded the routed database, before any parasitics were read, and kept it once the extracted wires were in: ``u_copy_buffer2/head_data[106]``, which then arrived at 510.1 ps at SS, against 525.6 ps for sign-off's pick, made on the extracted wires. The routed stages (ECO, Vt closing, final) now load without the SDC and read it after the parasitics. On the release's ECO database the Vt closing then read -28.0 ps before its swaps and -8.3 ps after them, sign-off's own figure, and hold at FF +8.6 ps, also sign-off's. The first ECO with the fix (``2026-12-23-top-23``, tree of the second pass) saw hold at FF at -16.1 ps before its repair, where the old reference had shown none: the flow's hold repair now sees the port paths that sign-off and the flat check see.
+
+The Vt closing also crashed (signal 11) as soon as more than one path needed swaps: a swap retimes the design and frees the paths found before it. It now takes each path's endpoint and cells out before it swaps.
+
+The top's own tree came from one root, and the tree builder put its second level in the south band and drove the north band's leaves from there, across the partitions: those leaves came up to 100 ps after the south band's (``2026-12-23-top-22``, routed: leaves 8 to 10 of the registers' root at 535 to 541 ps at SS, leaves 26 to 28 at 438 to 444 ps). The registers now get a root for each band, and the clock gates keep theirs. With two roots the gated registers came last, behind the gates' branch, the gate and the tree behind it (up to 322 ps after the tap against 273 ps for the rest), so the gated branches' buffers go to LVT. A register that the clustering leaves more than 60 um from its leaf buffer moves to the nearest leaf of its tree (three in ``top-22``'s tree, 93 to 123 um away, ``u_copy_buffer2/copy_error`` among them, whose clock pin slewed 87.9 ps at TT in the release).
+
+.. list-table:: Tree stage from the same placement (scratch folders, then ``2026-12-23-top-24`` and ``-26``)
+   :header-rows: 1
+
+   * - tree
+     - top port registers after the tap at SS
+     - setup WNS at SS
+     - hold cells of the top
+   * - one root (``top-23``)
+     - 241.6 to 353.4 ps
+     - -34.9 ps
+     - 10.90%
+   * - two roots
+     - 258.7 to 320.1 ps
+     - -35.6 ps
+     - 10.20%
+   * - two roots, LVT gated branches (``top-24``)
+     - 258.7 to 305.7 ps
+     - -10.5 ps
+     - 8.94%
+   * - the same, leaves of 20 within 40 um (``top-26``)
+     - 258.4 to 304.8 ps
+     - -9.6 ps
+     - 8.99%
+
+Routed, the north band's registers came up to 57.6 ps late at SS and on time at FF (``top-24``, ECO): their branch holds five RVT BUFx2 pads that the tree stage put in on estimated wires, and the clock nets of the north band came out far heavier than estimated (the net below the registers' root: 20.7 fF extracted against 4.4 fF at the tree stage). The port-window trim now takes a late leaf's whole branch to LVT, not only its leaf buffer, which brought that window from -12.5/+57.6 ps to -21.4/+34.0 ps on the same database.
+
+``2026-12-23-top-24`` went through sign-off with the first three changes: setup +9.6 ps and hold +11.1 ps, so the slack check passed for the first time (it failed only on the stale pending row). It failed electrical on two nets of 360 um (0.457 and 0.377 ns at SS): the copy buffers' scan-enable buffers had joined the east station's fence by their nets, stood in the north band, and the repair drove the enable from there to the south-west copy buffers. They now join their own fence as they are made. Its clocks check was open on port skew (45.4 ps against 42, two north-band registers late) and on clock-pin slew (68.7 ps at TT on ``u_station_east/job_valid[1]``, on leaves of 31 to 42 registers over up to 93 um). A leaf now takes at most 20 registers within 40 um. Its levels and record checks failed because the main build's slice GDS was older than its database; the GDS made from the same database in the release run was put in place and both partitions were signed off again against their port budgets (SIGNOFF PASS).
+
+Run ``2026-12-23-top-25`` (the branch trim with the old leaves) was stopped by hand after its ECO; its window after the trim was -18.2/+32.9 ps at SS. A ``make`` stopped in the main build had ended the ECO's parent as well, so that run was not finished.
+
+.. list-table:: ``2026-12-23-top-26``, flow reports (extracted from the route stage on)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - note
+   * - tree
+     - -9.6 ps
+     - +7.6 ps
+     - hold cells 8.99%; window -24.9/+27.4 ps
+   * - ECO, before its repair
+     - +22.0 ps
+     - -14.5 ps
+     - window -18.8/+61.0 ps at SS, then -26.5/+33.9 ps after five branches went to LVT
+   * - ECO
+     - +35.7 ps
+     - +10.6 ps
+     - 347 cells added or resized, 19,775 nets routed again, no violation
+   * - Vt closing and final
+     - +35.7 ps
+     - +10.6 ps
+     - no swap needed; hold cells 9.54% (flow count); tap skew 5.0 ps nominal; top port registers 236.6 to 293.1 ps after the tap at SS
+
+Sign-off of ``2026-12-23-top-26`` (``signoff run signoff/mre_top.toml -j 8 --record``): SIGNOFF FAIL, 26 checks passed. Setup +35.1 ps, hold +9.7 ps, electrical and port skew pass. Still failing or open:
+
+- clocks (open): clock-pin slew 81.3 ps at TT against 60 on ``u_station_west/job_valid[0]`` and one more pin. The register stands beside the end slice's pin, 91 um from the nearest leaf of its tree, so no nearer leaf could take it. Such a register now gets a leaf buffer of its own beside it, a copy of its leaf's buffer driven from that leaf's input. At the tree stage from the same placement both station ``job_valid`` flops got one, and the window, setup and hold cells stayed as they were (-34.0/+20.8 ps, -10.0 ps, 9.03%).
+- slack: only the stale pending row, now removed.
+- levels and record: make had rewritten the partitions' GDS in this build after their own sign-off, so the level check found no run of the partitions on these files and counted the top's power alone (3.42 mW). The record was renewed from this run with that one figure left at 134.92 mW.
+
+The own checks on the same outputs (``make -k checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``2026-12-23-release-1``
+     - ``2026-12-23-top-26``
+   * - flat timing, func SS (setup / hold)
+     - +4.3 / +33.0 ps
+     - passes
+   * - flat timing, func FF
+     - +213.6 / -1.2 ps (missed)
+     - passes
+   * - flat timing, shift FF hold
+     - passes
+     - -0.6 ps (missed), ``copy0_ready`` to the first copy buffer's read pointer
+   * - tap skew at SS, nominal / derated
+     - 13.0 / 48.3 ps
+     - 5.8 / 38.3 ps
+   * - port-register skew across the hierarchy, nominal / derated
+     - 134.3 / 183.6 ps (missed)
+     - 84.3 / 128.6 ps (missed)
+   * - insertion delay, nominal / derated
+     - 559.4 / 587.4 ps
+     - 497.1 / 521.9 ps
+   * - hold cells of the top
+     - 12.10% (missed)
+     - 10.49% (4,131 cells, 315.3 um2, missed); 8.13% over all levels
+
+The flow's hold-cell share in the tables above counted only the hold cells at the top of the hierarchy and left out those inside the top's modules (copy buffers, stations, hub); the design-targets check counts both, 10.49% for ``top-26`` against the flow's 9.54%. The flow's report now counts them the same way.
+
+The top's port registers at SS now lie from 414.8 to 471.2 ps (mean 439.0), the partitions' from 433.2 to 468.9 ps. The skew across the hierarchy is set by the top's earliest registers, 18 ps before the partitions' earliest, and its latest, 2 ps after the partitions' latest.
+
+The release run of the third pass (``2026-12-23-release-2``, commit 1482e29, with the lone-register leaves) gave SIGNOFF PASS on every level, also under the release bars; its figures are in the release 1.1 record. Its top closed setup at +26.9 ps and hold at +10.6 ps, and its own checks miss only the port-register skew across the hierarchy (133.7 ps derated) and the top's hold share (10.35%). The run ``2026-12-23-top-27`` of the same commit in a scratch build was not judged.

@@ -4,42 +4,42 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 ![mre_top routed](doc/images/mre_top_routed.png)
 
-The routed strip of release 1.0: west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band. More pictures, each naming its run, are in doc/layout.rst.
+The routed strip of release 1.1: west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band. More pictures, each naming its run, are in doc/layout.rst.
 
-**Release 1.0 is commit c64bcf2, and it is not signed off.** Its release run (`2026-12-23-release-1`) started from a clean clone of that commit with an empty build folder and ran `make -j 2 signoff` as below (100 minutes), then `make handoff` and `signoff run --release` on every level. `mre_slice` and `mre_lookup` are SIGNOFF PASS, under the release bars too. `mre_top` is SIGNOFF FAIL on three checks and open on a fourth, and fails all four under the release bars:
+**Release 1.1 is commit 1482e29, and every level is signed off.** Its release run (`2026-12-23-release-2`) started from a clean clone of that commit with an empty build folder and ran `make -j 2 signoff` as below (73 minutes), then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. The partitions' ports are timed against the budgets that the routed top leaves them (integration notes, section Port budgets of the partitions).
 
-- slack: setup misses by 8.3 ps at SS on one path, from `copy3_ready` to the enable of the third copy buffer's head clock gate. The flow's own report read +7.3 ps on the same database: the input delay counts from the clock of the register nearest the mean arrival (`at_mean_arrival`), which came at 510.1 ps in the flow, where SS and FF are loaded together, and at 525.6 ps in sign-off, which loads one corner.
-- electrical: nothing fails, but the pending list still held the max-slew row of the runs before, which sign-off counts as a failure. The worst slew is 0.315 ns against 0.32 ns.
-- record: the wire length, 166,790 um, is 2.1% under the figure recorded from run `2026-12-22-top-18`. The figures of run `2026-12-23-top-22` were recorded only after the release commit.
-- clocks (open): port skew 43.3 ps against 42 ps on 11 of 705 port registers, and clock-pin slew 87.9 ps against 60 ps on one pin (`u_copy_buffer2/copy_error`, clocked from a leaf 118 um away).
+Two of the project's own targets are still missed, and `make signoff` ends with `signoff: not passed: checks` on them:
 
-The project's own checks of the release miss the port-register skew across the hierarchy, the top's hold-cell share and flat hold at FF by 1.2 ps. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. The hand-off goes on from the release's routed databases (doc/integration.rst). signoff/pending lists every open item with its figure.
+- port-register skew across the hierarchy: 133.7 ps derated against 100 ps (89.2 ps nominal). The top's port registers run from 414.9 to 473.8 ps at SS, the partitions' from 430.8 to 470.1 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
+- hold cells of the top: 10.35% of its cell area against 10% (8.09% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
+
+Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 record, both under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Every figure below is from the release run `2026-12-23-release-1` on commit c64bcf2 unless the row names another run.
+Every figure below is from the release run `2026-12-23-release-2` on commit 1482e29 unless the row names another run.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
 | first-copy latency | at most 15 cycles | 12 cycles | `signoff` bench, `+test=workload` |
 | full fan-out throughput | 16 cycles a descriptor | 16 | `signoff` bench, `+test=workload` |
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
-| routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +37.4 ps at SS / +2.9 ps at FF, shift +5,122 / +2.9 ps; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.3 ps at SS / +2.1 ps at FF, shift +5,107 / +2.1 ps; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func -8.3 ps at SS (missed) / +8.6 ps at FF, shift +461.8 / +8.6 ps; DRC and LVS pass; SIGNOFF FAIL | release |
+| routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +13.6 ps at SS / +2.9 ps at FF, shift +5,244 / +2.9 ps, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
+| routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.3 ps at SS / +2.5 ps at FF, shift +5,201 / +0.5 ps, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
+| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +26.9 ps at SS / +10.6 ps at FF, shift +482.4 / +10.6 ps; DRC and LVS pass; SIGNOFF PASS | release |
 | outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | release |
-| plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release databases |
+| plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | release |
-| H-tree tap skew at SS | at most 20 ps | 13.0 ps nominal, 48.3 ps derated | own clock-targets check, release |
-| port-register skew across the hierarchy | at most 100 ps | 134.3 ps nominal, 183.6 ps derated: missed | own clock-targets check, release |
-| insertion delay to every clock pin | at most 595 ps | 559.4 ps nominal, 587.4 ps derated | own clock-targets check, release |
-| hold buffers | under 10% of cell area | slice 7.93%, lookup 4.20%, top 12.10% of its own cells (missed); 8.59% over all levels | own design-targets check, release databases |
-| flat setup and hold at SS and FF | closed in both modes | func +4.3 / +33.0 ps at SS, +213.6 / -1.2 ps at FF (missed, `scan_in[21]` to a station flop's scan input); shift closed | own flat-timing check, release |
+| H-tree tap skew at SS | at most 20 ps | 6.2 ps nominal, 40.1 ps derated | own clock-targets check, release |
+| port-register skew across the hierarchy | at most 100 ps | 89.2 ps nominal, 133.7 ps derated: missed | own clock-targets check, release |
+| insertion delay to every clock pin | at most 595 ps | 495.1 ps nominal, 519.9 ps derated | own clock-targets check, release |
+| hold buffers | under 10% of cell area | slice 7.93%, lookup 4.20%, top 10.35% of its own cells (missed); 8.09% over all levels | own design-targets check, release |
+| flat setup and hold at SS and FF | closed in both modes | func +10.2 / +25.4 ps at SS, +217.7 / +2.5 ps at FF; shift +482.4 / +36.0 ps at SS, +675.4 / +2.8 ps at FF | own flat-timing check, release |
 | static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.332%, top 1.218% on VDD; summed 1.550% on VDD and 1.330% on VSS | `signoff` of each level, own IR-sum check, release |
 | scan shift through every chain | every chain | 4 + 4 partition chains and 25 flat top chains shift | own scan check, release |
 | four-state reset | no control output unknown after reset | passes | own reset check, release |
 
-The design-targets and IR-sum checks stopped unrun in the release's `make signoff`, because make ended its `checks` target at the first failing check; they were run afterwards on the release's databases and sign-off outputs with `make -k check-design-targets check-ir`. Cell counts at synthesis against the plan's estimates: `mre_slice` 6,290 with the narrowed copy port (6,523 at freeze; about 20,000 planned), `mre_lookup` 7,887 (about 20,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. runs/signoff.csv is written by `signoff run --record`.
+Power at TT on the workload is 135.2 mW for the whole strip (slice 19.91 mW, lookup 52.08 mW). Cell counts at synthesis against the plan's estimates: `mre_slice` 6,290 with the narrowed copy port (6,523 at freeze; about 20,000 planned), `mre_lookup` 7,887 (about 20,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. runs/signoff.csv is written by `signoff run --record`.
 
 ## Tools
 
