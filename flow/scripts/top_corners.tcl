@@ -174,7 +174,8 @@ proc summary {values} {
 }
 
 # STAGE REPORT
-# Hold buffers are the cells that repair_timing -hold names hold*; their
+# Hold buffers are the cells that repair_timing -hold names hold<N>, in the
+# top's modules too (the count once took the top's own alone); their
 # area is compared with the top's own cell area and with that of all
 # levels, partitions counted by their views' cell area.
 proc cell_areas {} {
@@ -189,7 +190,7 @@ proc cell_areas {} {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set top [expr {$top + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
       set hold [expr {$hold + $area}]
       incr holds
     }
