@@ -6,8 +6,16 @@ set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# In shift, scan_en is high: every scan flop takes its scan input and every
+# clock gate is open. scan_en is not held by case analysis here, because the
+# timer passes no clock through ICGx1_ASAP7_75t_R once its SE or ENA pin is a
+# constant 1, and every register behind a gate would then have no clock
+# arrival and no timed path. Left free, scan_en lets the clock through the
+# gates, and both inputs of each scan flop are timed at the shift period: the
+# scan path, which is the shift path, and the functional one, which shift
+# does not use and which meets the functional mode's tighter checks anyway.
+# The gates' own enable checks and the scan_en paths to every SE pin are
+# timed too.
 
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95

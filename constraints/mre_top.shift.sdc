@@ -11,8 +11,16 @@ set_clock_uncertainty -setup 75 [get_clocks fab_clk]
 set_clock_uncertainty -hold 10 [get_clocks fab_clk]
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# In shift, scan_en is high: every scan flop takes its scan input and every
+# clock gate is open. scan_en is not held by case analysis here, because the
+# timer passes no clock through ICGx1_ASAP7_75t_R once its SE or ENA pin is a
+# constant 1, and every register behind a gate would then have no clock
+# arrival and no timed path. Left free, scan_en lets the clock through the
+# gates, and both inputs of each scan flop are timed at the shift period: the
+# scan path, which is the shift path, and the functional one, which shift
+# does not use and which meets the functional mode's tighter checks anyway.
+# The gates' own enable checks and the scan_en paths to every SE pin are
+# timed too.
 
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
@@ -96,3 +104,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay 840 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # No hold check from core_clk to fab_clk, because the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# scan_en comes in on core_clk's side and also switches the fabric flops and clock gates to
+# their scan inputs. The tester holds it steady for a whole shift period on each side of a change,
+# so its paths into the fabric domain are bounded by one shift period, not the hub's core period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fab_clk]

@@ -78,11 +78,13 @@ check-flat: $(flat_inputs)
 	exit $$failed
 
 # A slice three times slower must fail its groups, and a missing SPEF must
-# stop the check.
+# stop the check. Release 1.1's shift constraints, which held scan_en at 1,
+# must fail both the flat check and the port-budget session, since the
+# registers behind the clock gates then have no clock arrival.
 estimate_env = $(call flat_env,SS,func) CLOCK_TREE=$(ESTIMATE_CLOCK_TREE) TOP_DIR=$(CHECKS_DIR)/estimate/mre_top \
   SLICE_DIR=$(CHECKS_DIR)/estimate/mre_slice LOOKUP_DIR=$(CHECKS_DIR)/estimate/mre_lookup
 
-check-flat-bad: $(estimate_inputs) tests/cases/flat_slow_slice.tcl
+check-flat-bad: $(estimate_inputs) tests/cases/flat_slow_slice.tcl tests/cases/flat_shift_held.tcl
 	mkdir -p $(CHECKS_DIR)/bad/mre_lookup/layout
 	cp $(CHECKS_DIR)/estimate/mre_lookup/layout/final.v $(CHECKS_DIR)/bad/mre_lookup/layout/
 	if $(estimate_env) CASE=tests/cases/flat_slow_slice.tcl $(STA) scripts/flat_timing.tcl \
@@ -93,7 +95,17 @@ check-flat-bad: $(estimate_inputs) tests/cases/flat_slow_slice.tcl
 	  > $(CHECKS_DIR)/bad/flat_no_spef.log 2>&1; then \
 	  echo "flat_timing passed without the lookup's SPEF"; exit 1; fi
 	grep "MISS: mre_lookup has no .*parasitics/SS.spef" $(CHECKS_DIR)/bad/flat_no_spef.log
-	@echo "flat_timing refused both bad inputs, as it must"
+	if $(estimate_env) MODE=shift CASE=tests/cases/flat_shift_held.tcl $(STA) scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/bad/flat_shift_held.log 2>&1; then \
+	  echo "flat_timing passed registers without a clock arrival"; exit 1; fi
+	grep "MISS: [1-9][0-9]* of [0-9]* register and macro clock pins have no clock arrival in shift" \
+	  $(CHECKS_DIR)/bad/flat_shift_held.log
+	if $(estimate_env) MODE=shift CASE=tests/cases/flat_shift_held.tcl BUDGET_FILE=$(CHECKS_DIR)/bad/budgets_shift_held.tsv \
+	  $(STA) scripts/port_budgets.tcl > $(CHECKS_DIR)/bad/budgets_shift_held.log 2>&1; then \
+	  echo "port_budgets wrote budgets with registers without a clock arrival"; exit 1; fi
+	grep "MISS: [1-9][0-9]* of [0-9]* register and macro clock pins have no clock arrival in shift" \
+	  $(CHECKS_DIR)/bad/budgets_shift_held.log
+	@echo "flat_timing refused all three bad inputs, and port_budgets the held scan enable, as they must"
 
 # CLOCK TARGETS
 .PHONY: check-clocks check-clocks-bad

@@ -134,3 +134,20 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
 }
 puts "loaded: $corner $mode, clocks [expr {$::env(CLOCK_TREE) ? "propagated" : "ideal (no clock tree yet)"}]"
+
+# CLOCK ARRIVALS
+# Every register and macro clock pin must have a clock arrival in the mode
+# and corner loaded, or none of its paths is timed. The pins without one are
+# returned, with their count.
+proc unclocked_clock_pins {} {
+  set pins {}
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    incr count
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return [list $count $pins]
+}

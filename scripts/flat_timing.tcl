@@ -107,25 +107,20 @@ dict for {instance master} $partitions {
 }
 set top_registers {}
 set partition_registers {}
-set unclocked 0
-set register_count 0
 foreach cell [all_registers -cells] {
   if {[level_of $cell] eq "top"} {
     lappend top_registers $cell
   } else {
     lappend partition_registers $cell
   }
-  foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
-    incr register_count
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $late] || abs($late) > 1e6} {
-      incr unclocked
-    }
-  }
 }
-# In shift mode the timer passes no clock through a clock gate whose scan
-# enable is held at 1, so the registers behind the gates are counted here.
-puts $report "registers without a clock arrival: $unclocked of $register_count clock pins (their paths are not timed)"
+lassign [unclocked_clock_pins] clock_pin_count unclocked
+set text "register and macro clock pins without a clock arrival: [llength $unclocked] of $clock_pin_count"
+puts $report $text
+puts $text
+if {[llength $unclocked] > 0} {
+  miss "[llength $unclocked] of $clock_pin_count register and macro clock pins have no clock arrival in $mode at $corner, so their paths are not timed; the first: [lrange $unclocked 0 4]"
+}
 
 set path_count 10
 set kinds [list \

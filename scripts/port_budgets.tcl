@@ -193,10 +193,13 @@ dict for {instance master} $partitions {
 # REFERENCE
 # Port budgets count from the mean clock arrival at the partition's port
 # registers, as the partitions' own constraints do at their own registers.
-# In shift mode this session's timer passes no clock through a clock gate
-# whose scan enable is held at 1, so the registers behind the gates have no
-# clock arrival. They are left out and counted, and their paths are not
-# timed here.
+# A register or macro without a clock arrival would leave its paths out of
+# the budgets, so the session stops on the first such pin.
+lassign [unclocked_clock_pins] clock_pin_count unclocked_pins
+puts "register and macro clock pins without a clock arrival: [llength $unclocked_pins] of $clock_pin_count"
+if {[llength $unclocked_pins] > 0} {
+  stop "[llength $unclocked_pins] of $clock_pin_count register and macro clock pins have no clock arrival in $mode at $corner; the first: [lrange $unclocked_pins 0 4]"
+}
 set reference {}
 set unclocked {}
 set clocked {}

@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 
 # SHIFT MODE
-# The shift SDC holds scan_en high, so the chains' hold is timed as in
-# sign-off's shift mode, on the extracted final layout.
+# The shift SDC leaves scan_en free, so the clock reaches every register
+# through the clock gates and the chains' hold is timed as in sign-off's
+# shift mode, on the extracted final layout, with the ports against their
+# shift budgets.
 set ::clock_tree_built 1
 read_db $build_dir/6_final.odb
 read_constraints
