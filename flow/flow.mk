@@ -13,6 +13,10 @@ SDC_FUNC_mre_lookup ?= constraints/mre_lookup.func.sdc
 SDC_FUNC_mre_top ?= constraints/mre_top.func.sdc
 SDC_SHIFT_mre_slice ?= constraints/mre_slice.shift.sdc
 SDC_SHIFT_mre_lookup ?= constraints/mre_lookup.shift.sdc
+# Each partition's flow times its ports against the committed port budgets
+# (make budgets), which its sign-off holds it to.
+BUDGET_SDC_mre_slice ?= constraints/mre_slice.budget.sdc
+BUDGET_SDC_mre_lookup ?= constraints/mre_lookup.budget.sdc
 
 # Every partition has this height. At the measured sizes it gives the strip
 # about 5:1 (see the Floorplan section of the specification).
@@ -42,7 +46,7 @@ MACROS_mre_lookup := fakeram_256x64
 vt_list = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/$(1)/config.mk)
 
 stage_env = DESIGN_NAME=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_HEIGHT=$(PARTITION_HEIGHT) \
-  SDC_FILE=$(SDC_FUNC_$(1)) UTILIZATION=$(UTILIZATION_$(1)) MIN_CORE_WIDTH=$(MIN_CORE_WIDTH_$(1)) \
+  SDC_FILE=$(SDC_FUNC_$(1)) BUDGET_SDC=$(BUDGET_SDC_$(1)) BUDGET_MODE=func UTILIZATION=$(UTILIZATION_$(1)) MIN_CORE_WIDTH=$(MIN_CORE_WIDTH_$(1)) \
   VT_LIST="$(call vt_list,$(1))" DONT_USE_CELLS="$(DONT_USE)" \
   MACRO_LEFS="$(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(m).lef)" \
   MACRO_LIBS="$(foreach m,$(MACROS_$(1)),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)"
@@ -104,12 +108,12 @@ stream_gds = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(P
 
 define partition_rules
 $(eval $(call stamp_rule,$(1)-synth,flow/$(1)/config.mk $(RTL_FILES) $(SDC_FUNC_$(1))))
-$(eval $(call stamp_rule,$(1)-floorplan,$(SDC_FUNC_$(1)) flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/$(1)_macros.tcl flow/flow.mk))
+$(eval $(call stamp_rule,$(1)-floorplan,$(SDC_FUNC_$(1)) $(BUDGET_SDC_$(1)) flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/$(1)_macros.tcl flow/flow.mk))
 $(eval $(call stamp_rule,$(1)-pdn,flow/scripts/pdn.tcl))
-$(eval $(call stamp_rule,$(1)-place,flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl))
-$(eval $(call stamp_rule,$(1)-cts,flow/scripts/corners.tcl flow/scripts/clock_arrivals.tcl flow/scripts/stage_report.tcl flow/scripts/cts.tcl))
+$(eval $(call stamp_rule,$(1)-place,flow/scripts/place.tcl flow/scripts/mirror.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl))
+$(eval $(call stamp_rule,$(1)-cts,flow/scripts/corners.tcl flow/scripts/clock_arrivals.tcl flow/scripts/stage_report.tcl flow/scripts/cts.tcl flow/scripts/mirror.tcl))
 $(eval $(call stamp_rule,$(1)-route,flow/scripts/route.tcl))
-$(eval $(call stamp_rule,$(1)-final,flow/scripts/final.tcl flow/scripts/shift_report.tcl $(SDC_SHIFT_$(1))))
+$(eval $(call stamp_rule,$(1)-final,flow/scripts/final.tcl flow/scripts/shift_report.tcl $(SDC_SHIFT_$(1)) $(BUDGET_SDC_$(1))))
 
 build/$(1)/1_synth.v: $(call stamp,$(1)-synth)
 	mkdir -p build/$(1)
@@ -142,7 +146,7 @@ build/$(1)/6_route.odb: build/$(1)/5_grt.odb $(call stamp,$(1)-route)
 # One run of the final stage writes all four, so they are one grouped target.
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.rpt &: build/$(1)/6_route.odb $(call stamp,$(1)-final)
 	$(call run_stage,$(1),final,6_final)
-	$(call run_stage,$(1),shift_report,6_final.shift,SDC_FILE=$(SDC_SHIFT_$(1)))
+	$(call run_stage,$(1),shift_report,6_final.shift,SDC_FILE=$(SDC_SHIFT_$(1)) BUDGET_MODE=shift)
 
 build/$(1)/6_final.gds: build/$(1)/6_final.def
 	$$(call stream_gds,$(1))

@@ -68,7 +68,7 @@ $(foreach p,$(TOP_PARTITIONS),$(eval $(call view_rules,$(p))))
 # FLOORPLAN, POWER GRID, PLACEMENT
 $(eval $(call stamp_rule,mre_top-floorplan,$(SDC_FUNC_mre_top) flow/scripts/load.tcl flow/scripts/top_load.tcl flow/scripts/top_floorplan.tcl))
 $(eval $(call stamp_rule,mre_top-pdn,flow/scripts/top_load.tcl flow/scripts/top_pdn.tcl))
-$(eval $(call stamp_rule,mre_top-place,flow/scripts/top_load.tcl flow/scripts/top_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl))
+$(eval $(call stamp_rule,mre_top-place,flow/scripts/top_load.tcl flow/scripts/top_place.tcl flow/scripts/mirror.tcl flow/scripts/scan_stitch.tcl flow/scripts/report_timing.tcl))
 
 build/mre_top/2_floorplan.odb: build/mre_top/1_synth.v $(view_lefs) $(call view_libs,SS) $(call stamp,mre_top-floorplan)
 	$(call run_top_stage,top_floorplan,2_floorplan)

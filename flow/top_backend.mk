@@ -13,7 +13,7 @@
 TOP_PORT_LATENCY := 274
 top_clock_env = PORT_LATENCY=$(TOP_PORT_LATENCY) HOLD_MARGIN=$(HOLD_MARGIN)
 
-$(eval $(call stamp_rule,mre_top-cts,flow/scripts/top_load.tcl flow/scripts/top_corners.tcl flow/scripts/top_htree.tcl flow/scripts/top_cts.tcl))
+$(eval $(call stamp_rule,mre_top-cts,flow/scripts/top_load.tcl flow/scripts/top_corners.tcl flow/scripts/top_htree.tcl flow/scripts/top_cts.tcl flow/scripts/mirror.tcl))
 $(eval $(call stamp_rule,mre_top-route,flow/scripts/top_corners.tcl flow/scripts/top_route.tcl))
 $(eval $(call stamp_rule,mre_top-eco,flow/scripts/top_corners.tcl flow/scripts/top_eco.tcl))
 $(eval $(call stamp_rule,mre_top-final,flow/scripts/top_corners.tcl flow/scripts/top_close.tcl flow/scripts/top_final.tcl))

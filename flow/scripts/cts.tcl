@@ -339,7 +339,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_hold HB1xp67_ASAP7_75t_*
 detailed_placement
-optimize_mirroring
+mirror_cells
 if {[llength $stages] > 0} {
   fit_root_stage [lindex $stages end] $registers $target
   detailed_placement

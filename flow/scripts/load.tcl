@@ -1,5 +1,6 @@
 set_thread_count 4
 
+set script_dir [file dirname [info script]]
 set platform_dir $::env(PLATFORM_DIR)
 set design $::env(DESIGN_NAME)
 set build_dir $::env(BUILD_DIR)
@@ -45,6 +46,12 @@ proc read_constraints {} {
     }]
   }
   read_sdc $::env(SDC_FILE)
+  # A partition's ports are timed against the budgets that the routed top
+  # leaves it, as its sign-off times them, in the mode that BUDGET_MODE names.
+  if {[info exists ::env(BUDGET_SDC)] && $::env(BUDGET_SDC) ne ""} {
+    set ::budget_mode $::env(BUDGET_MODE)
+    read_sdc $::env(BUDGET_SDC)
+  }
   foreach query $queries {
     rename $query {}
     rename sdc_$query $query
@@ -53,7 +60,7 @@ proc read_constraints {} {
     foreach miss $::unmatched {
       puts "ERROR: constraint matches nothing: $miss"
     }
-    error "[llength $::unmatched] constraint queries in $::env(SDC_FILE) match nothing"
+    error "[llength $::unmatched] constraint queries in the constraints match nothing"
   }
 }
 
@@ -228,6 +235,36 @@ proc tidy_port_nets {} {
     }
     $net rename $name
   }
+}
+
+# MIRRORING
+# optimize_mirroring gave another result from run to run in a session that
+# had used four threads: mre_top's placement came out three ways in four
+# runs from one database, and mre_slice's differed from the release build's,
+# while single-threaded runs agreed. So it runs on the written database in a
+# fresh single-threaded session, whose orientations are applied here.
+proc mirror_cells {} {
+  set odb $::build_dir/mirror.odb
+  set orientations $::build_dir/mirror.txt
+  write_db $odb
+  puts [exec env MIRROR_ODB=$odb MIRROR_OUT=$orientations \
+    openroad -exit -no_init -threads 1 $::script_dir/mirror.tcl |& grep DPL-002]
+  set stream [open $orientations]
+  set flipped 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name orientation
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      error "mirroring names $name, which is not in the design"
+    }
+    if {[$inst getOrient] ne $orientation} {
+      $inst setLocationOrient $orientation
+      incr flipped
+    }
+  }
+  close $stream
+  file delete $odb $orientations
+  puts "Mirroring: $flipped cells flipped"
 }
 
 proc save_stage {stage} {

@@ -46,7 +46,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 check_macros
 check_constraints

@@ -437,7 +437,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_hold_ladder
 join_fences
 legalise_in_fences
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 check_macros
 check_top_constraints

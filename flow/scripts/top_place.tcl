@@ -189,7 +189,7 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 0
 join_fences
 legalise_in_fences
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 check_macros
 check_top_constraints
