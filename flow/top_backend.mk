@@ -83,5 +83,16 @@ build/mre_top/6_route.png: build/mre_top/6_final.def flow/scripts/route_image.py
 	  -rd def_file=build/mre_top/6_final.def -rd image_file=$@ \
 	  -r flow/scripts/route_image.py
 
+# FLOORPLAN PICTURE
+# The partitions are drawn from their own routed DEFs rather than their
+# abstracts, so that their SRAMs and cells show. The H-tree is drawn in red
+# and the supply nets are left out.
+partition_defs = $(foreach p,$(TOP_PARTITIONS),build/$(p)/6_final.def)
+
+build/mre_top/6_floorplan.png: build/mre_top/6_final.def $(partition_defs) flow/scripts/floorplan_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) CELL_LEFS="$(sort $(foreach p,mre_top $(TOP_PARTITIONS),$(call cell_lefs,$(p)))) $(abspath $(view_lefs))" klayout -zz \
+	  -rd def_file=build/mre_top/6_final.def -rd partition_defs="$(partition_defs)" -rd image_file=$@ \
+	  -r flow/scripts/floorplan_image.py
+
 .PHONY: mre_top-final
-mre_top-final: build/mre_top/6_final.gds build/mre_top/6_final.png build/mre_top/6_route.png
+mre_top-final: build/mre_top/6_final.gds build/mre_top/6_final.png build/mre_top/6_route.png build/mre_top/6_floorplan.png
