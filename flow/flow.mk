@@ -90,8 +90,14 @@ MACRO_DETOURS_mre_lookup := 0
 # meet the clock slew limit without it.
 CROSSING_DRIVERS_mre_slice := 1
 CROSSING_DRIVERS_mre_lookup := 0
+# A leaf whose registers times their farthest distance pass this many
+# micrometres takes the strongest clock buffer (see the clock tree script).
+# The lookup's leaves meet the clock slew limit without it.
+LEAF_LOAD_LIMIT_mre_slice := 350
+LEAF_LOAD_LIMIT_mre_lookup := 0
 clock_env = PORT_LATENCY=$(PORT_LATENCY) LEAF_TOLERANCE=$(LEAF_TOLERANCE) SRAM_ADVANCE=$(SRAM_ADVANCE) \
-  HOLD_MARGIN=$(HOLD_MARGIN) MACRO_DETOURS=$(MACRO_DETOURS_$(1)) CROSSING_DRIVERS=$(CROSSING_DRIVERS_$(1))
+  HOLD_MARGIN=$(HOLD_MARGIN) MACRO_DETOURS=$(MACRO_DETOURS_$(1)) CROSSING_DRIVERS=$(CROSSING_DRIVERS_$(1)) \
+  LEAF_LOAD_LIMIT=$(LEAF_LOAD_LIMIT_$(1))
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map, as the stock

@@ -22,6 +22,8 @@ if {$worst_setup >= 1e29 && $worst_hold >= 1e29} {
 }
 puts [format "%-28s %10s %10s" "$corner $mode" "setup ps" "hold ps"]
 puts [format "%-28s %10s %10s" "all paths" [ps $worst_setup] [ps $worst_hold]]
+puts [format "%-28s %10s %10s" "total negative slack" [ps [sta::total_negative_slack_cmd max]] \
+  [ps [sta::total_negative_slack_cmd min]]]
 foreach {side delay slack} [list setup max $worst_setup hold min $worst_hold] {
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
   set start [get_property $path startpoint]

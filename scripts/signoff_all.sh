@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 jobs=${SIGNOFF_JOBS:-4}
 top_jobs=${SIGNOFF_TOP_JOBS:-8}
+# SIGNOFF_ARGS=--record writes each level's figures to runs/signoff.csv.
+extra=(${SIGNOFF_ARGS:-})
 failures=()
 
 run() {
@@ -17,10 +19,10 @@ run() {
 
 # PARTITIONS, THEN THE TOP
 # The top's levels check reads the partitions' reports, so they run first.
-signoff run signoff/mre_slice.toml -j "$jobs" --out build/signoff/mre_slice > build/signoff-mre_slice.log 2>&1 &
-signoff run signoff/mre_lookup.toml -j "$jobs" --out build/signoff/mre_lookup > build/signoff-mre_lookup.log 2>&1
+signoff run signoff/mre_slice.toml -j "$jobs" "${extra[@]}" --out build/signoff/mre_slice > build/signoff-mre_slice.log 2>&1 &
+signoff run signoff/mre_lookup.toml -j "$jobs" "${extra[@]}" --out build/signoff/mre_lookup > build/signoff-mre_lookup.log 2>&1
 wait
-signoff run signoff/mre_top.toml -j "$top_jobs" --out build/signoff/mre_top > build/signoff-mre_top.log 2>&1
+signoff run signoff/mre_top.toml -j "$top_jobs" "${extra[@]}" --out build/signoff/mre_top > build/signoff-mre_top.log 2>&1
 for level in mre_slice mre_lookup mre_top; do
   tail -n 1 build/signoff-$level.log
   verdict=$(python3 -c "import json; print(json.load(open('build/signoff/$level/report.json'))['verdict'])" 2>/dev/null)

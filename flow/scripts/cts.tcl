@@ -183,6 +183,47 @@ if {$::env(CROSSING_DRIVERS)} {
   puts "Clock: $upsized leaf drivers across a bank upsized to BUFx16f"
 }
 
+# HEAVY LEAVES
+# A BUFx12 leaf with 22 registers up to 21.8 um away left their clock pins
+# at 61.2 ps of slew at TT against 60 in sign-off (run
+# 2026-12-23-candidate-1, slice), while leaves of up to about 450 register
+# micrometres passed. Leaves whose registers times their farthest distance
+# from the driver pass LEAF_LOAD_LIMIT take the strongest clock buffer.
+if {$::env(LEAF_LOAD_LIMIT) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUFx(4|8|12)_ASAP7_75t_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set farthest 0.0
+    foreach register $registers {
+      lassign [$register getLocation] x y
+      set farthest [expr {max($farthest, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+    }
+    if {[llength $registers] * $farthest > $::env(LEAF_LOAD_LIMIT)} {
+      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
+      incr upsized
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock: $upsized heavy leaf drivers upsized to BUFx16f"
+}
+
 # SRAM CLOCKS
 # The taps are the tree's nets above the clock gates.
 set tree_nets {}

@@ -81,9 +81,11 @@ legalise_in_fences
 # Sink clustering left three registers 93 to 123 um from their leaf buffer
 # (run 2026-12-23-top-22, tree stage): u_copy_buffer2/copy_error sat on the
 # reset pipeline's leaf and its clock pin slewed 87 ps at TT against 60.
-# A register farther than 60 um from its leaf buffer moves to the nearest
+# A register farther than 45 um from its leaf buffer moves to the nearest
 # leaf of the same tree, ahead of the latency padding that evens them out.
-set far_sink_limit 60.0
+# At 60 um a station register 58 um from its leaf slewed 63.0 ps at TT (run
+# 2026-12-23-candidate-1, sign-off).
+set far_sink_limit 45.0
 proc leaf_nets {} {
   set leaves {}
   foreach net [$::block getNets] {

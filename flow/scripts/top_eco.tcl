@@ -170,6 +170,13 @@ unset_dont_use $weak_buffers
 # out at -0.6 ps after the final extraction (run 2026-12-22-top-11).
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold_ladder
+# The hold cells that the ladder adds are weak drivers. In the west station
+# an HB1xp67 drove a scan input 20 fF away at 0.466 ns of slew at SS, and
+# its neighbours loaded their flops' outputs past 0.32 ns (run
+# 2026-12-23-candidate-1, sign-off), so the repair runs again after them.
+set_dont_use $weak_buffers
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 250
+unset_dont_use $weak_buffers
 join_fences
 foreach inst $locked {
   if {[dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
