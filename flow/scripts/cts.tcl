@@ -190,32 +190,31 @@ if {$::env(CROSSING_DRIVERS)} {
 # micrometres passed. Leaves whose registers times their farthest distance
 # from the driver pass LEAF_LOAD_LIMIT take the strongest clock buffer.
 if {$::env(LEAF_LOAD_LIMIT) > 0} {
-  set dbu [$block getDbUnitsPerMicron]
-  set upsized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    set upsized 0
+  foreach leaf_net [$block getNets] {
+    if {[$leaf_net getSigType] ne "CLOCK"} {
       continue
     }
-    set driver ""
-    set registers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend registers [$iterm getInst]
+    set leaf_driver ""
+    set leaf_registers {}
+    foreach leaf_iterm [$leaf_net getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_driver [$leaf_iterm getInst]
+      } elseif {[regexp {^(SDF|DFF)} [[[$leaf_iterm getInst] getMaster] getName]]} {
+        lappend leaf_registers [$leaf_iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^BUFx(4|8|12)_ASAP7_75t_} [[$driver getMaster] getName]]} {
+    if {$leaf_driver eq "" || ![regexp {^BUFx(4|8|12)_ASAP7_75t_} [[$leaf_driver getMaster] getName]]} {
       continue
     }
-    lassign [$driver getLocation] driver_x driver_y
+    lassign [$leaf_driver getLocation] driver_x driver_y
     set farthest 0.0
-    foreach register $registers {
-      lassign [$register getLocation] x y
-      set farthest [expr {max($farthest, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+    foreach leaf_register $leaf_registers {
+      lassign [$leaf_register getLocation] register_x register_y
+      set farthest [expr {max($farthest, (abs($register_x - $driver_x) + abs($register_y - $driver_y)) / double([$block getDbUnitsPerMicron]))}]
     }
-    if {[llength $registers] * $farthest > $::env(LEAF_LOAD_LIMIT)} {
-      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
+    if {[llength $leaf_registers] * $farthest > $::env(LEAF_LOAD_LIMIT)} {
+      replace_cell [$leaf_driver getName] BUFx16f_ASAP7_75t_L
       incr upsized
     }
   }
