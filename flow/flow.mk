@@ -215,7 +215,8 @@ check-floorplan-bad: build/mre_slice/4_place.odb tests/cases/floorplan_bad_macro
 # Each case must stop its stage with the message of the check it aims at: an
 # SDC query that names no port, copy bus outputs without a delay, two bitmap
 # banks on one spot, and a tap cell cut from VDD. A stop for any other reason
-# fails the target.
+# fails the target. The bad SDCs are read without the port budgets, which
+# would give the copy outputs their delays back.
 .PHONY: flow-checks-bad
 flow-checks-bad: build/mre_slice/3_pdn.odb tests/cases/sdc_unmatched.sed tests/cases/sdc_unconstrained.sed \
   tests/cases/macro_overlap.tcl tests/cases/supply_unconnected.tcl
@@ -223,7 +224,7 @@ flow-checks-bad: build/mre_slice/3_pdn.odb tests/cases/sdc_unmatched.sed tests/c
 	  name=$${case%%:*}; mkdir -p build/mre_slice/bad_$$name; \
 	  cp build/mre_slice/1_synth.v build/mre_slice/bad_$$name/; \
 	  sed -f tests/cases/sdc_$$name.sed $(SDC_FUNC_mre_slice) > build/mre_slice/bad_$$name/func.sdc; \
-	  if $(call stage_env,mre_slice) BUILD_DIR=build/mre_slice/bad_$$name SDC_FILE=build/mre_slice/bad_$$name/func.sdc \
+	  if $(call stage_env,mre_slice) BUILD_DIR=build/mre_slice/bad_$$name SDC_FILE=build/mre_slice/bad_$$name/func.sdc BUDGET_SDC= \
 	    $(OPENROAD) flow/scripts/floorplan.tcl > build/mre_slice/bad_$$name/2_floorplan.log 2>&1; then \
 	    echo "floorplan stage passed the $$name SDC"; exit 1; fi; \
 	  grep "$${case#*:}" build/mre_slice/bad_$$name/2_floorplan.log || exit 1; \
