@@ -111,8 +111,7 @@ puts [format "Clock: port registers %d, natural latency SS %.1f ps, FF %.1f ps" 
 # balance below then evens out the longer wires.
 if {$::env(MACRO_DETOURS)} {
   detailed_placement
-  set crossings [macro_crossings 1]
-  foreach crossing $crossings {
+  foreach crossing [macro_crossings 1] {
     lassign $crossing net far x y
     set driver [[$net getFirstOutput] getInst]
     $driver setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
@@ -167,7 +166,10 @@ for {set round 0} {$round < 4} {incr round} {
 # west of bank g_bitmap[0] drove walk registers in the channel east of it,
 # and the far registers' clock slew came to 60.3 ps at TT against 60 in
 # sign-off (run 2026-12-22-slice-8); the placement estimate does not see
-# the detour. Such drivers take the strongest clock buffer.
+# the detour. Such drivers take the strongest clock buffer. Even so, a
+# BUFx16f leaf west of a bank left its far registers at 74.4 ps (run
+# 2026-12-23-candidate-2), so the far registers also get a leaf buffer of
+# their own on their side, which the leaf drives round the bank's end.
 if {$::env(CROSSING_DRIVERS)} {
   set upsized 0
   foreach crossing [macro_crossings 1] {
@@ -180,7 +182,31 @@ if {$::env(CROSSING_DRIVERS)} {
   }
   detailed_placement
   estimate_parasitics -placement
-  puts "Clock: $upsized leaf drivers across a bank upsized to BUFx16f"
+  # A leaf can cross more than one bank, so its far registers are gathered
+  # first and get one buffer.
+  set far_sinks [dict create]
+  foreach crossing [macro_crossings 1] {
+    foreach pin [lindex $crossing 1] {
+      dict set far_sinks [[lindex $crossing 0] getName] [get_full_name $pin] 1
+    }
+  }
+  set far_leaves 0
+  dict for {net sinks} $far_sinks {
+    set far_pins [get_pins [dict keys $sinks]]
+    set far_x 0.0
+    set far_y 0.0
+    foreach pin $far_pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set far_x [expr {$far_x + $pin_x / 1000.0 / [llength $far_pins]}]
+      set far_y [expr {$far_y + $pin_y / 1000.0 / [llength $far_pins]}]
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far_pins -location [list $far_x $far_y] \
+      -buffer_name clock_far_leaf -net_name clock_far_net
+    incr far_leaves
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock: $upsized leaf drivers across a bank upsized to BUFx16f, $far_leaves far leaves added"
 }
 
 # HEAVY LEAVES
