@@ -176,6 +176,44 @@ repair_hold_ladder
 # 2026-12-23-candidate-1, sign-off), so the repair runs again after them.
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 250
+
+# LONG NETS
+# A BUFx5 repeater that the repair left in the west station drove a gate of
+# the centre station 190 um away at 0.401 ns of slew at SS, and 0.368 ns
+# even at FF (run 2026-12-23-candidate-2, sign-off): the estimate sees less
+# of the crowded band's wire than extraction does. A buffer weaker than
+# BUFx12f on a net that spans more than 150 um takes BUFx12f.
+set long_net_span 150.0
+set strengthened 0
+foreach long_net [$block getNets] {
+  set long_driver [$long_net getFirstOutput]
+  if {[$long_net getSigType] ne "SIGNAL" || $long_driver eq "NULL"} {
+    continue
+  }
+  set long_buffer [$long_driver getInst]
+  if {![regexp {^BUFx(2|3|4|4f|5|6f)_ASAP7_75t_(\w+)$} [[$long_buffer getMaster] getName] -> drive vt]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$long_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span > $long_net_span} {
+    replace_cell [$long_buffer getName] BUFx12f_ASAP7_75t_$vt
+    incr strengthened
+  }
+}
+puts "ECO: $strengthened buffers on nets over $long_net_span um take BUFx12f"
 unset_dont_use $weak_buffers
 join_fences
 foreach inst $locked {
