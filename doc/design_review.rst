@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Rows whose fix is not yet built say so. Each finding below has been fixed in the specification, and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Two findings came from the project's own checks after release 1.1 (DR-41 and DR-42). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 and DR-42 in the constraints and the flow, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -215,6 +215,16 @@ Findings
      - minor
      - The specification keeps the saving with the buffer and gives it as 29%.
      - top synthesis report (copy buffer flip-flops unchanged)
+   * - DR-41
+     - Every shift SDC held ``scan_en`` at 1 by case analysis. The timer passes no clock through ``ICGx1_ASAP7_75t_R`` once its SE or ENA pin is a constant 1, so in the flat check and the port-budget session 14,426 of the 16,318 register and macro clock pins had no clock arrival in shift mode, and their paths were not timed. The flat check printed the count and passed.
+     - moderate
+     - The shift SDCs leave ``scan_en`` free, so the clock reaches every register through the gates and both inputs of each scan flop are timed at the shift period, with ``scan_en`` into the fabric flops bounded by one shift period. The flat check and the port-budget session fail on any clock pin without an arrival. Sign-off's own shift sessions already had an arrival at every clock pin (2,567 of 2,567 in the slice in ``2026-12-23-release-2``), and scan-chain hold was already timed in func mode, where the scan input's arcs stay live.
+     - flat check and ``check-flat-bad`` (release 1.1's held ``scan_en`` fails both sessions); ``2026-12-23-shift-1`` (16,318 of 16,318 clock pins clocked on release 1.1's layout); flat check and sign-off of ``2026-12-23-candidate-2`` (every clock pin clocked at every level, mode and corner)
+   * - DR-42
+     - Two clean builds of one commit gave different tops: a build of 6532ece read +16.9 ps of setup at SS where ``2026-12-23-release-2`` read +26.9 ps, and the record check failed. Rebuilt stage by stage from one database, the top's placement came out three ways in four runs, and the slice's placement differed from the release build's, each at ``optimize_mirroring``. Every other stage repeated byte for byte.
+     - moderate
+     - ``optimize_mirroring`` runs in a fresh single-threaded session on the written database, and its orientations are applied in the stage. scripts/compare_builds.py names the first stage file that differs between two builds.
+     - ``2026-12-23-repeat-1`` (stage pairs from release 1.1's databases); ``2026-12-23-repeat-2`` against ``2026-12-23-candidate-2`` (same stage files at every level, GDS included)
 
 Checked and found sound
 -----------------------

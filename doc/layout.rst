@@ -3,6 +3,13 @@ Matelica-MRE layout pictures
 
 Each picture is written by the flow into build/ (``make mre_top-final``, ``make mre_slice-final``, ``make mre_lookup-final``, and ``make build/mre_top/3_pdn.png`` and ``build/mre_top/4_place.png`` for the top's grid and placement) and copied here from the run that it names.
 
+The floorplan
+-------------
+
+.. image:: images/mre_top_floorplan.png
+
+The floorplan of the routed strip (release run ``2026-12-23-release-2``, commit 1482e29), written by ``make build/mre_top/6_floorplan.png`` (flow/scripts/floorplan_image.py, also part of ``make mre_top-final``). The partitions are drawn from their own routed DEFs, west to east ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, with their SRAMs in orange and their placed cells in blue, beside the cells of the top's north and south bands. The H-tree, its wires and buffers, is drawn in red along the north band. Supply rails and the M6 to M9 straps are left out.
+
 The routed strip
 ----------------
 

@@ -78,3 +78,15 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-release-2,mre_slice,release 1.1 (clean clone of 1482e29; SIGNOFF PASS and PASS under --release; ports timed against the budgets),13.6,0.0,2.9,0,0,1566.7,release-1.1.rst
 2026-12-23-release-2,mre_lookup,release 1.1 (clean clone of 1482e29; SIGNOFF PASS and PASS under --release; ports timed against the budgets),39.3,0.0,0.5,0,0,1495.7,release-1.1.rst
 2026-12-23-release-2,mre_top,release 1.1 (clean clone of 1482e29; SIGNOFF PASS and PASS under --release),26.9,0.0,10.6,0,0,3002.2,release-1.1.rst
+2026-12-23-budgets-3,all levels,flat timing of release 1.1's layout (commit 1482e29) under the shift constraints that leave scan_en free; port budget tables,10.2,0.0,2.5,,,,release-1.2.rst
+2026-12-23-shift-1,mre_slice,sign-off timing of release 1.1's layout under the new shift constraints and budgets (every clock pin clocked; PARTIAL),14.6,0.0,2.9,,,,release-1.2.rst
+2026-12-23-shift-1,mre_lookup,sign-off timing of release 1.1's layout under the new shift constraints and budgets (descriptor hold against the new budgets missed; FAIL),39.3,0.0,-6.5,,,,release-1.2.rst
+2026-12-23-shift-1,mre_top,sign-off timing of release 1.1's layout under the new shift constraints (every clock pin clocked; PARTIAL),26.9,0.0,10.6,,,,release-1.2.rst
+2026-12-23-repeat-1,mre_top,stage pairs from release 1.1's databases (placement did not repeat at optimize_mirroring; every other stage did),,,,,,,release-1.2.rst
+2026-12-23-candidate-1,mre_slice,clean clone of 0cce1b1 (SIGNOFF FAIL: clock-pin slew 61.2 ps; record),37.2,0.0,0.2,0,0,1550.9,release-1.2.rst
+2026-12-23-candidate-1,mre_lookup,clean clone of 0cce1b1 (SIGNOFF FAIL: record only),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
+2026-12-23-candidate-1,mre_top,clean clone of 0cce1b1 (SIGNOFF FAIL: clock-pin slew 63.0 ps; signal slew 0.466 ns; levels; record),26.9,0.0,3.2,0,0,3021.5,release-1.2.rst
+2026-12-23-candidate-2,mre_slice,dc8f705 from candidate-1's synthesis (SIGNOFF FAIL: clock-pin slew 74.4 ps),31.6,0.0,1.7,0,0,1551.8,release-1.2.rst
+2026-12-23-candidate-2,mre_lookup,dc8f705 from candidate-1's synthesis (SIGNOFF PASS),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
+2026-12-23-candidate-2,mre_top,dc8f705 from candidate-1's synthesis (SIGNOFF FAIL: signal slew 0.401 ns on one pin; levels),28.1,0.0,8.5,0,0,3028.9,release-1.2.rst
+2026-12-23-repeat-2,all levels,clean clone of 8007573 (same stage files as candidate-2 at every level; the same sign-off figures),,,,,,,release-1.2.rst

@@ -2,9 +2,9 @@
 
 Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in a 64-port 25GbE metro provider switch. It looks up each multicast descriptor in an 8-way hash table, broadcasts the job to four replication slices, and sends one copy with its own 22-byte backbone header to every member port of the group, at up to one copy a cycle on each of four copy buses. It is built in ASAP7 at 1.19 GHz as a strip of one lookup partition, four replication slices and a thin top level with 20 SRAM macros.
 
-![mre_top routed](doc/images/mre_top_routed.png)
+![mre_top floorplan](doc/images/mre_top_floorplan.png)
 
-The routed strip of release 1.1: west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, the hub and broadcast stations in the north band, and the copy-bus retiming buffers in the south band. More pictures, each naming its run, are in doc/layout.rst.
+The floorplan of release 1.1's routed strip (run `2026-12-23-release-2`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, each drawn from its own routed DEF with its SRAMs in orange and its cells in blue, the hub and broadcast stations in the north band, the copy-bus retiming buffers in the south band, and the H-tree in red. Supply rails and straps are left out. More pictures, each naming its run, are in doc/layout.rst.
 
 **Release 1.1 is commit 1482e29, and every level is signed off.** Its release run (`2026-12-23-release-2`) started from a clean clone of that commit with an empty build folder and ran `make -j 2 signoff` as below (73 minutes), then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. The partitions' ports are timed against the budgets that the routed top leaves them (integration notes, section Port budgets of the partitions).
 
@@ -12,6 +12,8 @@ Two of the project's own targets are still missed, and `make signoff` ends with 
 
 - port-register skew across the hierarchy: 133.7 ps derated against 100 ps (89.2 ps nominal). The top's port registers run from 414.9 to 473.8 ps at SS, the partitions' from 430.8 to 470.1 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
 - hold cells of the top: 10.35% of its cell area against 10% (8.09% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
+
+**Release 1.2 is not cut yet.** Since release 1.1 the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which now fail on any pin without one (design review DR-41). The partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`). `optimize_mirroring`, the one stage that gave another result from run to run, runs in a single-threaded session of its own, and two builds of one flow now give the same files at every stage, GDS included (DR-42, run `2026-12-23-repeat-2`). The clean builds of this work still missed sign-off on clock-pin and signal slew; each miss was fixed at its cause, and the latest build's misses are in signoff/pending. The record Towards release 1.2 under runs/ gives the runs, with before-and-after figures.
 
 Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 record, both under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
 
@@ -26,7 +28,7 @@ Every figure below is from the release run `2026-12-23-release-2` on commit 1482
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
 | routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +13.6 ps at SS / +2.9 ps at FF, shift +5,244 / +2.9 ps, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
 | routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.3 ps at SS / +2.5 ps at FF, shift +5,201 / +0.5 ps, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +26.9 ps at SS / +10.6 ps at FF, shift +482.4 / +10.6 ps; DRC and LVS pass; SIGNOFF PASS | release |
+| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +26.9 ps at SS / +10.6 ps at FF, shift +482.4 / +10.6 ps; DRC and LVS pass; SIGNOFF PASS. Release 1.1's build of the top did not repeat exactly (another clean build read +16.9 ps at SS); since DR-42 two builds give the same top, so the figure has no spread between builds | release |
 | outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | release |
 | plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | release |
@@ -34,7 +36,7 @@ Every figure below is from the release run `2026-12-23-release-2` on commit 1482
 | port-register skew across the hierarchy | at most 100 ps | 89.2 ps nominal, 133.7 ps derated: missed | own clock-targets check, release |
 | insertion delay to every clock pin | at most 595 ps | 495.1 ps nominal, 519.9 ps derated | own clock-targets check, release |
 | hold buffers | under 10% of cell area | slice 7.93%, lookup 4.20%, top 10.35% of its own cells (missed); 8.09% over all levels | own design-targets check, release |
-| flat setup and hold at SS and FF | closed in both modes | func +10.2 / +25.4 ps at SS, +217.7 / +2.5 ps at FF; shift +482.4 / +36.0 ps at SS, +675.4 / +2.8 ps at FF | own flat-timing check, release |
+| flat setup and hold at SS and FF | closed in both modes | func +10.2 / +25.4 ps at SS, +217.7 / +2.5 ps at FF; shift +482.4 / +25.4 ps at SS, +675.4 / +2.5 ps at FF with every clock pin clocked (the release run's shift figures, +36.0 and +2.8 ps, left out the 14,426 registers behind the clock gates) | own flat-timing check, release; shift on all registers `2026-12-23-shift-1` |
 | static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.332%, top 1.218% on VDD; summed 1.550% on VDD and 1.330% on VSS | `signoff` of each level, own IR-sum check, release |
 | scan shift through every chain | every chain | 4 + 4 partition chains and 25 flat top chains shift | own scan check, release |
 | four-state reset | no control output unknown after reset | passes | own reset check, release |
@@ -62,6 +64,9 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 | `signoff run signoff/LEVEL.toml --release` | one level against the release bars, under which an open item fails; run after `make -j 2 signoff` |
 | `make handoff` | every view of each level from the routed databases (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode), the partitions' port budgets and the flat timing reports, listed in build/handoff/MANIFEST.txt; see doc/integration.rst |
 | `make checks`, `make check-scan`, `make check-xreset` | flat timing, clock and design targets, IR sum; the scan shift and four-state reset simulations; each has a `-bad` twin that must fail |
+| `make budgets BUDGET_TABLES=DIR BUDGET_RUN=NAME` | writes the partitions' budget SDCs and sign-off port limits from a hand-off's flat budget tables (DIR) and names the run they come from |
+| `python3 scripts/compare_builds.py BUILD_A BUILD_B` | compares two build folders stage file by stage file (GDS without their dates) and names the first stage of each level that differs |
+| `SIGNOFF_ARGS=--record make -j 2 signoff` | as `make -j 2 signoff`, and writes each level's figures to runs/signoff.csv |
 
 Every stage writes its database, log and reports under build/. Make rebuilds a stage when the content of its inputs changes.
 
