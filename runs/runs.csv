@@ -90,3 +90,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-candidate-2,mre_lookup,dc8f705 from candidate-1's synthesis (SIGNOFF PASS),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
 2026-12-23-candidate-2,mre_top,dc8f705 from candidate-1's synthesis (SIGNOFF FAIL: signal slew 0.401 ns on one pin; levels),28.1,0.0,8.5,0,0,3028.9,release-1.2.rst
 2026-12-23-repeat-2,all levels,clean clone of 8007573 (same stage files as candidate-2 at every level; the same sign-off figures),,,,,,,release-1.2.rst
+2026-12-23-candidate-3,mre_slice,6e1337e from candidate-2's databases (SIGNOFF PASS; clock-pin slew 45.1 ps),38.5,0.0,6.7,0,0,1560.0,release-1.2.rst
+2026-12-23-candidate-3,mre_lookup,6e1337e from candidate-2's databases (SIGNOFF PASS),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
+2026-12-23-candidate-3,mre_top,6e1337e from candidate-2's databases (SIGNOFF PASS; own checks miss flat FF hold -2.4 ps, hold cells 10.73%, port-register skew 131.6 ps),13.3,0.0,3.1,0,0,3014.3,release-1.2.rst

@@ -13,7 +13,7 @@ Two of the project's own targets are still missed, and `make signoff` ends with 
 - port-register skew across the hierarchy: 133.7 ps derated against 100 ps (89.2 ps nominal). The top's port registers run from 414.9 to 473.8 ps at SS, the partitions' from 430.8 to 470.1 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
 - hold cells of the top: 10.35% of its cell area against 10% (8.09% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
 
-**Release 1.2 is not cut yet.** Since release 1.1 the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which now fail on any pin without one (design review DR-41). The partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`). `optimize_mirroring`, the one stage that gave another result from run to run, runs in a single-threaded session of its own, and two builds of one flow now give the same files at every stage, GDS included (DR-42, run `2026-12-23-repeat-2`). The clean builds of this work still missed sign-off on clock-pin and signal slew; each miss was fixed at its cause, and the latest build's misses are in signoff/pending. The record Towards release 1.2 under runs/ gives the runs, with before-and-after figures.
+**Release 1.2 is not cut yet.** Since release 1.1 the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which now fail on any pin without one (design review DR-41). The partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`). `optimize_mirroring`, the one stage that gave another result from run to run, runs in a single-threaded session of its own, and two builds of one flow now give the same files at every stage, GDS included (DR-42, run `2026-12-23-repeat-2`). The first builds of this work missed sign-off on clock-pin and signal slew. Each miss was fixed at its cause, and the latest build (`2026-12-23-candidate-3`, commit 6e1337e) is SIGNOFF PASS at every level, with top setup +13.3 ps at SS and hold +3.1 ps at FF; its figures are the record in runs/signoff.csv. Its release run from a clean clone has not been made yet. Its own-check misses, the port-register skew (131.6 ps derated), the top's hold cells (10.73%) and a flat hold of -2.4 ps at FF on a top port path, are in signoff/pending. The record Towards release 1.2 under runs/ gives the runs, with before-and-after figures.
 
 Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 record, both under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
 
