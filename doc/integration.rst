@@ -535,6 +535,6 @@ Every level of release 1.1 is SIGNOFF PASS, also under the release bars. The fir
    * - partition port budgets
      - both partitions are built and signed off against the committed budgets of run ``2026-12-23-budgets-3``, which come from release 1.1's layout; the budgets are written again from each new top with ``make budgets``
    * - builds since release 1.1
-     - release 1.2 is not cut: the clean builds of the shift, budget and repeatability work still missed sign-off on clock-pin slew and signal slew, each fixed in turn (the record Towards release 1.2, section Candidate builds); the latest build's misses stand in the pending list
+     - release 1.2 is not cut: the latest build (``2026-12-23-candidate-3``, commit 6e1337e) is SIGNOFF PASS at every level, and its release run is still to be made; its own checks miss the port-register skew (131.6 ps derated), the top's hold cells (10.73%) and a flat hold of -2.4 ps at FF from ``copy1_ready`` (the record Towards release 1.2)
    * - SRAM views
      - typical timing views only (derated by 10%) and no layout, and power counts an estimated 3 mW a macro
