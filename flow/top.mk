@@ -54,6 +54,13 @@ build/abstracts/$(1)/$(1).lef: build/$(1)/6_final.odb $(call stamp,$(1)-views)
 	$(call view_env,$(1)) VIEW=lef $(OPENROAD) flow/scripts/partition_views.tcl > build/abstracts/$(1)/lef.log 2>&1 \
 	  || { tail -n 30 build/abstracts/$(1)/lef.log; exit 1; }
 
+# The netlist and parasitics for the top ECO's flat session (see
+# flat_reference_shift in flow/scripts/top_corners.tcl).
+build/abstracts/$(1)/$(1).flat.v build/abstracts/$(1)/$(1).flat.spef &: build/$(1)/6_final.odb $(call stamp,$(1)-views)
+	mkdir -p build/abstracts/$(1)
+	$(call view_env,$(1)) VIEW=flat $(OPENROAD) flow/scripts/partition_views.tcl > build/abstracts/$(1)/flat.log 2>&1 \
+	  || { tail -n 30 build/abstracts/$(1)/flat.log; exit 1; }
+
 $(foreach c,$(VIEW_CORNERS),build/abstracts/$(1)/$(1)_$(c).lib): build/abstracts/$(1)/$(1)_%.lib: \
   build/$(1)/6_final.odb build/abstracts/$(1)/$(1).views.sdc
 	$(call view_env,$(1)) VIEW=timing CORNER=$$* $(OPENROAD) flow/scripts/partition_views.tcl \

@@ -15,7 +15,7 @@ top_clock_env = PORT_LATENCY=$(TOP_PORT_LATENCY) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(eval $(call stamp_rule,mre_top-cts,flow/scripts/top_load.tcl flow/scripts/top_corners.tcl flow/scripts/top_htree.tcl flow/scripts/top_cts.tcl flow/scripts/mirror.tcl))
 $(eval $(call stamp_rule,mre_top-route,flow/scripts/top_corners.tcl flow/scripts/top_route.tcl))
-$(eval $(call stamp_rule,mre_top-eco,flow/scripts/top_corners.tcl flow/scripts/top_eco.tcl))
+$(eval $(call stamp_rule,mre_top-eco,flow/scripts/top_corners.tcl flow/scripts/top_eco.tcl flow/scripts/flat_reference.tcl scripts/flat_load.tcl $(SDC_FUNC_mre_top)))
 $(eval $(call stamp_rule,mre_top-final,flow/scripts/top_corners.tcl flow/scripts/top_close.tcl flow/scripts/top_final.tcl))
 
 # CLOCK TREE
@@ -37,9 +37,13 @@ build/mre_top/6_route.odb: build/mre_top/6_grt.odb $(call stamp,mre_top-route)
 
 # TIMING ECO
 # Setup and hold are repaired on the routed, extracted top, and every
-# signal net is routed again on the incremental global route.
-build/mre_top/6_eco.odb: build/mre_top/6_route.odb $(call stamp,mre_top-eco)
-	$(top_clock_env) $(subst -threads 4,-threads 8,$(call run_top_stage,top_eco,6_eco))
+# signal net is routed again on the incremental global route. Hold on the
+# core inputs is repaired against the flat check's reference as well, for
+# which the ECO times the whole strip in two flat sessions of four threads.
+flat_reference_env = MAX_UNANNOTATED=$(MAX_UNANNOTATED) FLAT_LIBS_SS="$(call check_libs,SS)" FLAT_LIBS_FF="$(call check_libs,FF)"
+build/mre_top/6_eco.odb: build/mre_top/6_route.odb $(call stamp,mre_top-eco) \
+  $(foreach p,$(TOP_PARTITIONS),build/abstracts/$(p)/$(p).flat.v)
+	$(top_clock_env) $(flat_reference_env) $(subst -threads 4,-threads 8,$(call run_top_stage,top_eco,6_eco))
 
 # VT CLOSING, FILL, PARASITICS AND FINAL TIMING
 build/mre_top/6_final.odb: build/mre_top/6_eco.odb $(call stamp,mre_top-final)

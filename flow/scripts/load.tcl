@@ -298,3 +298,29 @@ proc repair_hold {{cells HB*xp67_ASAP7_75t_*}} {
   }
   set_dont_use $delay_cells
 }
+
+# The masters in the block that have no signal pin (taps, fill, decap),
+# which a netlist for timing leaves out.
+proc physical_masters {} {
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $seen $master]} {
+      continue
+    }
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    dict set seen $master $signals
+  }
+  set masters {}
+  dict for {master signals} $seen {
+    if {$signals == 0} {
+      lappend masters [$master getName]
+    }
+  }
+  return [lsort $masters]
+}

@@ -12,6 +12,19 @@ if {$::env(VIEW) eq "lef"} {
   exit
 }
 
+# FLAT NETLIST AND PARASITICS
+# The top's hold repair times its core inputs against the flat check's
+# reference register (see hold_to_flat_reference in top_corners.tcl), for
+# which it reads the whole strip: each partition's netlist without its
+# physical cells, and the partition's extracted parasitics.
+if {$::env(VIEW) eq "flat"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/$design.flat.spef
+  write_verilog -remove_cells [physical_masters] $view_dir/$design.flat.v
+  exit
+}
+
 # TIMING VIEW
 # One corner is loaded per session, so each view gets its own corner's
 # clock-to-output. The clock is propagated through the routed tree and the

@@ -17,6 +17,8 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_close.spef
 }
 read_port_constraints
+# The ECO's flat port reference holds here too (see top_corners.tcl).
+hold_to_flat_reference [read_flat_reference_shift $build_dir/6_eco.flat_reference.rpt]
 
 set tags [lmap vt $::env(VT_LIST) {string map {VT ""} $vt}]
 set setup_margin 3.0

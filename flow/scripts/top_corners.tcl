@@ -629,3 +629,135 @@ proc read_port_constraints {} {
   }
   set_propagated_clock [all_clocks]
 }
+
+
+# FLAT PORT REFERENCE
+# The top's SDC times the core ports against the top register nearest the
+# mean clock arrival of the top's own registers, which is what the top's
+# sign-off sees. The flat check reads the same SDC over the whole strip,
+# where the mean runs over every register and macro clock pin of the top
+# and the partitions. The partitions' registers are clocked before the
+# top's, so the flat reference comes earlier: on the route stage of a build
+# of dceeda2 the flat check took a register of u_slice0 whose early
+# arrival at FF was 21.1 ps before the top's reference, and the path from
+# copy1_ready to u_copy_buffer1/read_pointer[0] held by +5.9 ps in the
+# top's session and missed by 15.0 ps flat (run 2026-12-23-flatref-1; the
+# routed top of run 2026-12-23-candidate-3 held it by +3.1 ps in its own
+# sign-off and missed by 2.4 ps in the flat check).
+#
+# So the ECO reads the whole strip in a flat session of each corner, as the
+# flat check does, from the tap-trimmed route-stage netlist and wires of the
+# top and the partitions' netlists and wires (flow/scripts/flat_reference.tcl),
+# and takes how far the flat reference's early arrival lies before that of
+# the top register nearest the top's own mean. The sessions that repair hold
+# then move the min delay of every core input by that much, at whichever of
+# SS and FF it is larger, so that hold is repaired against both references.
+# The SDC gives every core input a min delay of 0, and this stops if the
+# timer shows another.
+proc flat_reference_shift {report} {
+  set dir $::build_dir/flat_reference
+  file delete -force $dir
+  foreach level {mre_top mre_slice mre_lookup} {
+    file mkdir $dir/$level/layout $dir/$level/parasitics
+  }
+  write_verilog -remove_cells [physical_masters] $dir/mre_top/layout/final.v
+  foreach corner {SS FF} {
+    file link -symbolic $dir/mre_top/parasitics/$corner.spef [file normalize $::build_dir/6_route.spef]
+  }
+  foreach level {mre_slice mre_lookup} {
+    set views [file normalize [file dirname $::build_dir]/abstracts/$level]
+    file link -symbolic $dir/$level/layout/final.v $views/$level.flat.v
+    foreach corner {SS FF} {
+      file link -symbolic $dir/$level/parasitics/$corner.spef $views/$level.flat.spef
+    }
+  }
+  set command {}
+  foreach corner {SS FF} {
+    lappend command "CORNER=$corner MODE=func CLOCK_TREE=1 MAX_UNANNOTATED=$::env(MAX_UNANNOTATED)\
+      TOP_DIR=$dir/mre_top SLICE_DIR=$dir/mre_slice LOOKUP_DIR=$dir/mre_lookup LIBS='$::env(FLAT_LIBS_$corner)'\
+      FLAT_REFERENCE=$dir/$corner.txt sta -no_init -no_splash -threads 4 -exit\
+      [file join $::script_dir flat_reference.tcl] > $dir/$corner.log 2>&1 & pid_$corner=\$!"
+  }
+  lappend command {wait $pid_SS && wait $pid_FF}
+  if {[catch {exec bash -c [join $command "\n"]} message]} {
+    error "flat port reference: the flat sessions failed ($message), see $dir/SS.log and $dir/FF.log"
+  }
+  set shift 0.0
+  set out [open $report w]
+  foreach corner {SS FF} {
+    set channel [open $dir/$corner.txt]
+    set line [string trim [read $channel]]
+    close $channel
+    if {![regexp {^flat reference (\S+) early ([-0-9.]+) ps, top reference (\S+) early ([-0-9.]+) ps$} $line \
+          -> flat_pin flat_early top_pin top_early]} {
+      error "flat port reference: cannot read $dir/$corner.txt: $line"
+    }
+    set corner_shift [expr {$flat_early - $top_early}]
+    set text [format "flat port reference at %s: %s early at %.1f ps, top reference %s early at %.1f ps, shift %+.1f ps" \
+      $corner $flat_pin $flat_early $top_pin $top_early $corner_shift]
+    puts $text
+    puts $out $text
+    set shift [expr {min($shift, $corner_shift)}]
+  }
+  puts $out [format "shift %.2f" $shift]
+  close $out
+  return $shift
+}
+
+proc read_flat_reference_shift {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^shift ([-0-9.]+)$} $text -> shift]} {
+    error "flat port reference: $report gives no shift"
+  }
+  return $shift
+}
+
+proc early_rise_arrival {name corner} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ core_clk \^} [$path tag] -> path_corner] && $path_corner eq $corner} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {[llength $found] == 0} {
+    error "no early core_clk arrival at $name at $corner"
+  }
+  return [tcl::mathfunc::min {*}$found]
+}
+
+proc hold_to_flat_reference {shift} {
+  set chosen [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $chosen] != 1} {
+    error "flat port reference: the SDC chose [llength $chosen] core_clk reference pins, expected one"
+  }
+  set reference [string range [lindex $chosen 0] [string length core_clk,] end]
+  set reference_pin $::clock_arrival::chosen([lindex $chosen 0])
+  sta::worst_slack_cmd max
+  set clock [sta::find_clock core_clk]
+  set ports {}
+  dict for {pin edges} $::clock_arrival::referenced {
+    if {[dict exists $edges $clock,rise] && [$pin is_top_level_port]} {
+      lappend ports $pin
+    }
+  }
+  foreach pin $ports {
+    set port [get_full_name $pin]
+    foreach corner {SS FF} {
+      set early [early_rise_arrival $port $corner]
+      set reference_early [early_rise_arrival $reference $corner]
+      if {abs($early - $reference_early) > 0.05} {
+        error "flat port reference: $port arrives at [format %.2f $early] ps early at $corner, not with its reference at [format %.2f $reference_early] ps"
+      }
+    }
+  }
+  if {$shift < 0.0} {
+    set_input_delay -clock core_clk -reference_pin $reference_pin -min [format %.2f $shift] $ports
+  }
+  puts [format "flat port reference: min delay of %d core inputs set to %.1f ps for hold repair" [llength $ports] [expr {min($shift, 0.0)}]]
+}

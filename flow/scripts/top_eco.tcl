@@ -60,6 +60,7 @@ for {set round 0} {$round < 3 && $error > 0.0} {incr round} {
   }
 }
 puts [format "ECO: top tap %.1f ps outside its window, tap skew %.1f ps nominal" $error [tap_skew]]
+set flat_shift [flat_reference_shift $build_dir/6_eco.flat_reference.rpt]
 report_stage 6_eco.before
 
 # Cells already placed stay where they are; only the cells that repair adds
@@ -169,6 +170,7 @@ unset_dont_use $weak_buffers
 # estimated here: repaired to 0 ps, copy2_ready to a copy error flag came
 # out at -0.6 ps after the final extraction (run 2026-12-22-top-11).
 repair_timing -setup -setup_margin 5 -repair_tns 100
+hold_to_flat_reference $flat_shift
 repair_hold_ladder
 # The hold cells that the ladder adds are weak drivers. In the west station
 # an HB1xp67 drove a scan input 20 fF away at 0.466 ns of slew at SS, and
