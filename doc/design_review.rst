@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Two findings came from the project's own checks after release 1.1 (DR-41 and DR-42). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 and DR-42 in the constraints and the flow, and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Four findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-44). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-43 in the constraints and the flow, DR-44 not yet, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -225,6 +225,16 @@ Findings
      - moderate
      - ``optimize_mirroring`` runs in a fresh single-threaded session on the written database, and its orientations are applied in the stage. scripts/compare_builds.py names the first stage file that differs between two builds.
      - ``2026-12-23-repeat-1`` (stage pairs from release 1.1's databases); ``2026-12-23-repeat-2`` against ``2026-12-23-candidate-2`` (same stage files at every level, GDS included)
+   * - DR-43
+     - The top's sign-off times the core ports against the top register nearest the mean clock arrival of the top's own registers; the flat check reads the same SDC over the whole strip, where the mean also runs over the partitions' registers, which are clocked earlier. At FF the flat reference came 15.8 to 21.1 ps before the top's, so the top's hold repair, which saw only its own reference, left the flat check short: ``copy1_ready`` to ``u_copy_buffer1/read_pointer[0]`` held by +3.1 ps in the top's sign-off and missed by 2.4 ps flat in ``2026-12-23-candidate-3`` (-2.7 ps on ``copy0_ready`` in ``2026-12-23-candidate-2``).
+     - moderate
+     - The top's ECO times the whole strip in a flat session of each corner, as the flat check does, from the route-stage top and the partitions' netlists and parasitics, and takes how far the flat reference's early arrival lies before that of the top's reference. The ECO's and the threshold-voltage closing's hold repair move the min delay of every core input by that much, so hold is repaired against both references; sign-off and the flat check read the SDC unchanged.
+     - ``2026-12-23-flatref-1`` (dceeda2's route-stage top: flat FF hold -15.0 ps before the ECO, +6.5 ps after the changed ECO and closing); flat check of the release 1.2 run
+   * - DR-44
+     - The partitions' timing views, which the top's flow and the top's sign-off read, were written in a session that had extracted the parasitics but not read them back: ``report_parasitic_annotation`` found all 9,067 of the slice's drivers unannotated. The slice's registers sat 114.5 ps after its clock port at FF in that session and 146.2 ps with the parasitics read (201.6 against 260.9 ps at SS), its clock-to-output arcs at FF were 36 to 90 ps short (47 ps on average over 203 outputs), and its input checks saw its clock equally early. The flat check, which reads every level's sign-off parasitics, was not affected.
+     - serious
+     - Not yet built. The fix is for the view's session to write the extracted parasitics and read them back before ``write_timing_model``, and to stop if any driver with loads is left unannotated. Tried in e1f2c55, it gave the top a better tree stage, but the top's ECO then stopped in its second repair_design on a stale global route (RSZ-0074), so it was reverted (928e9ad) and release 1.2 is built without it. The flat check, which reads every level's own parasitics, stays the bar between the levels.
+     - ``2026-12-23-views-1`` (the slice's view session without and with the parasitics read); ``2026-12-23-candidate-5`` (clean builds of e1f2c55: tree stage setup +20.4 ps at SS against -4.3 ps, hold cells 9.35% against 10.03%; ECO stopped with RSZ-0074)
 
 Checked and found sound
 -----------------------

@@ -1,7 +1,144 @@
-Towards release 1.2
-===================
+Release 1.2
+===========
 
-Release 1.2 is to time shift mode on every register, build each partition to the port budgets that the current top leaves it, and build the same top from every clean clone. The first and the last are done and shown below. The release itself is not cut yet. The builds of this work missed sign-off on a few clock-pin and signal slews, each fixed at its cause in turn (section Candidate builds), and the latest, ``2026-12-23-candidate-3`` on commit 6e1337e, is SIGNOFF PASS at every level, its figures now the record. Its release run from a clean clone, with a second clean build to compare against, is the next step; release 1.1 (commit 1482e29) stays the signed-off release until then.
+Release 1.2 is commit 731b706, and its release run is ``2026-12-23-release-3``. It times shift mode on every register, builds each partition to the port budgets that release 1.1's top leaves it, builds the same top from every clean clone, and repairs the top's hold against the flat check's port reference as well as its own. Every level is SIGNOFF PASS, also under the release bars, and the project's own checks pass but for the two misses that stand after three attempts: the port-register skew across the hierarchy and the top's hold cells. The sections after the release run give each piece of work with its runs, in the order it was done.
+
+Release run
+-----------
+
+A clean clone of 731b706 with an empty build folder ran ``SIGNOFF_ARGS=--record make -j 2 signoff`` (96 minutes), so the record that sign-off compares with, runs/signoff.csv, is written by the release run itself (the record check is not applicable in that run). ``make handoff`` and ``signoff run signoff/LEVEL.toml --release`` on every level, each with its own output folder, followed on the same build folder. A second clean clone of the same commit, built the same way, is compared in section A repeatable top.
+
+Sign-off of each level, WNS with TNS in brackets, in ps; the endpoints are those with a slack in sign-off's report, output ports left out as in the tables further down, and the clock pins are the register clock pins, macros left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+     - timed endpoints, setup / hold
+     - clock pins without arrival
+   * - ``mre_slice``, func
+     - +38.5 (0)
+     - +26.1 (0)
+     - +155.1 (0)
+     - +6.7 (0)
+     - 5,275 / 5,275
+     - 0 of 2,567
+   * - ``mre_slice``, shift
+     - +5,141.5 (0)
+     - +27.1 (0)
+     - +5,742.3 (0)
+     - +6.7 (0)
+     - 7,867 / 7,867
+     - 0 of 2,567
+   * - ``mre_lookup``, func
+     - +39.1 (0)
+     - +19.6 (0)
+     - +270.9 (0)
+     - +7.2 (0)
+     - 4,486 / 4,486
+     - 0 of 1,951
+   * - ``mre_lookup``, shift
+     - +4,758.7 (0)
+     - +21.6 (0)
+     - +5,629.6 (0)
+     - +8.0 (0)
+     - 6,461 / 6,461
+     - 0 of 1,951
+   * - ``mre_top``, func
+     - +7.8 (0)
+     - +21.2 (0)
+     - +209.3 (0)
+     - +4.2 (0)
+     - 8,819 / 8,815
+     - 0 of 4,079
+   * - ``mre_top``, shift
+     - +484.7 (0)
+     - +21.2 (0)
+     - +675.7 (0)
+     - +4.2 (0)
+     - 12,919 / 12,731
+     - 0 of 4,079
+   * - flat check, func
+     - +6.6 (0)
+     - +21.2 (0)
+     - +210.2 (0)
+     - +6.5 (0)
+     - not counted
+     - 0 of 16,318 register and macro clock pins
+   * - flat check, shift
+     - +484.7 (0)
+     - +21.2 (0)
+     - +675.7 (0)
+     - +6.5 (0)
+     - not counted
+     - 0 of 16,318 register and macro clock pins
+
+Before the shift constraints changed (release 1.1's layout, ``2026-12-23-release-2``), the shift mode left 14,426 of 16,298 register clock pins without an arrival in the flat check and timed 5,275, 4,486 and 8,819 endpoints in the slice, the lookup and the top; the section Shift mode on every register gives both sides on one layout.
+
+Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``2026-12-23-release-2``, 1482e29)
+     - release 1.2 (``2026-12-23-release-3``, 731b706)
+   * - ``mre_slice`` func setup at SS / hold at FF; shift
+     - +13.6 / +2.9 ps; +5,244 / +2.9 ps
+     - +38.5 / +6.7 ps; +5,141.5 / +6.7 ps
+   * - ``mre_lookup`` func setup at SS / hold at FF; shift
+     - +39.3 / +2.5 ps; +5,201 / +0.5 ps
+     - +39.1 / +7.2 ps; +4,758.7 / +8.0 ps
+   * - ``mre_top`` func setup at SS / hold at FF; shift
+     - +26.9 / +10.6 ps; +482.4 / +10.6 ps
+     - +7.8 / +4.2 ps; +484.7 / +4.2 ps
+   * - flat func setup at SS / hold at FF
+     - +10.2 / +2.5 ps
+     - +6.6 / +6.5 ps
+   * - flat shift, clock pins without arrival
+     - 14,426 of 16,298 register pins
+     - 0 of 16,318 register and macro pins
+   * - hold cells: slice / lookup / top / all levels
+     - 7.93% / 4.20% / 10.35% / 8.09%
+     - 7.03% / 4.40% / 10.81% / 7.72%
+   * - H-tree tap skew at SS, nominal / derated
+     - 6.2 / 40.1 ps
+     - 13.4 / 44.2 ps
+   * - port-register skew, nominal / derated
+     - 89.2 / 133.7 ps (missed)
+     - 86.9 / 130.7 ps (missed)
+   * - insertion delay, nominal / derated
+     - 495.1 / 519.9 ps
+     - 515.8 / 541.6 ps
+   * - top cell area
+     - 3,002.2 um2
+     - 3,017.0 um2
+   * - static drop, top / summed, VDD
+     - 1.218% / 1.550%
+     - 1.219% / 1.543%
+   * - power, whole strip at TT
+     - 135.2 mW
+     - 135.2 mW
+   * - two clean builds of the release commit
+     - not the same top (+26.9 and +16.9 ps of setup)
+     - see section A repeatable top
+
+The top's setup at SS fell from +26.9 to +7.8 ps: the top branch is trimmed to the partitions' port registers at SS and FF (release 1.1), the partitions were rebuilt against new budgets, and the hold repair against the flat reference adds delay on the core inputs' paths (+13.3 ps in candidate-3 before it). The partitions' setup rose: the slice from +13.6 to +38.5 ps with its new budgets and leaf buffers.
+
+Own checks of the release run: flat timing passes in both modes at SS and FF; scan shift passes on every chain (4 + 4 partition chains and 25 flat top chains); the four-state reset simulation passes; the IR sum passes (1.543% on VDD, 1.324% on VSS, against 3%); the clock targets pass tap skew (13.4 ps nominal) and insertion delay (541.6 ps derated) and miss the port-register skew (130.7 ps derated against 100 ps); the design targets pass but for the top's hold cells (10.81%). A few lines of the release run's reports::
+
+    SIGNOFF PASS mre_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mre_lookup: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    flat_timing: FF func passed        all paths  210.2  6.5   (setup, hold ps)
+    flat_timing: SS func passed        all paths    6.6 21.2
+    register and macro clock pins without a clock arrival: 0 of 16318
+    MISS: mre_top: hold buffers are 10.81% of cell area, not under 10%
+    MISS: port-register skew 130.7 ps derated, over 100
 
 Shift mode on every register
 ----------------------------
@@ -152,6 +289,41 @@ Two builds of one flow then gave the same design at every stage. Run ``2026-12-2
 
 The three synthesis netlists also equal those of ``2026-12-23-release-2``. With no spread between builds, the top's setup margin at SS is not at the mercy of a rebuild. The two builds were made while other runs shared the machine, at the pinned thread counts, which shows that the load does not change the result either.
 
+The flat port reference
+-----------------------
+
+``2026-12-23-candidate-3`` left one own-check miss that the specification's bar does not allow, since the job is done only when flat sign-off passes in both modes at both corners: the flat check read -2.4 ps of hold at FF from ``copy1_ready`` to ``u_copy_buffer1/read_pointer[0]``, in func and shift mode, where the top's own sign-off read +3.1 ps. ``2026-12-23-candidate-4``, a clean clone of dceeda2 built with ``make -j 2 signoff`` from an empty build folder, gave the same figures at every level, the record check included, and the same miss.
+
+The two sessions read the same SDC, whose core-port delays count from the register nearest the mean clock arrival (``at_mean_arrival``). The top's sign-off sees only the top's registers; the flat check sees every register and macro clock pin of the strip, and the partitions' registers are clocked earlier than the top's. A flat session of candidate-4's route-stage top with the partitions' netlists and parasitics (run ``2026-12-23-flatref-1``) showed it at FF::
+
+    flat mean core_clk 268.2 ps over 16,132 clock pins: top 3,893 at 292.7, u_lookup 1,959 at 275.2, slices 2,570 each at 256.1 to 259.0
+    flat reference u_slice0/u_queue.g_entry[10].job[16]$_DFF_P_/CLK, early arrival 248.1 ps; the top's reference, early 269.2 ps
+    copy1_ready -> u_copy_buffer1/read_pointer[0]: hold +5.9 ps in the top's session, -15.0 ps flat
+
+At SS the flat mean lay 10.6 ps before the top's. An estimate of the strip's mean from the partitions' own timing-view sessions did not serve: there the slice's registers sat 114.5 ps after its clock port at FF, against about 150 ps in the flat session, with a sharp clock edge at the port accounting for only some 10 ps of it. So the ECO now reads the strip flat itself (DR-43): after its tap trim it writes the top's netlist, takes the route stage's parasitics and the partitions' netlists and parasitics (written beside their views), and runs one flat session a corner (flow/scripts/flat_reference.tcl, loading as the flat check does). Each session gives the early arrival of the flat check's reference register and of the top register nearest the top's own mean. The ECO's hold repair and the threshold-voltage closing's then move the min delay of every core input by the larger shift (the SDC's 0 ps becomes -15.8 ps here), and sign-off and the flat check read the SDC unchanged. On candidate-4's route-stage database, with 731b706's ECO, closing and final stage run in a scratch folder::
+
+    flat port reference at SS: u_slice1/next_info[64]$_DFF_P_/CLK early at 406.8 ps, top reference u_copy_buffer2/head_data[89]$_DFF_P_/CLK early at 406.5 ps, shift +0.3 ps
+    flat port reference at FF: u_lookup/misses[26]$_SDFF_PP0_/CLK early at 246.3 ps, top reference u_copy_buffer0/g_entry[1].entry[68]$_DFF_P_/CLK early at 262.0 ps, shift -15.8 ps
+    Timing 6_final SS: setup WNS 7.2 TNS 0.0, hold WNS 21.2 TNS 0.0 ps
+    Timing 6_final FF: setup WNS 210.6 TNS 0.0, hold WNS 4.2 TNS 0.0 ps
+    Hold buffers 6_final: 4313 cells, 326.2 um2, 10.83% of the top's cell area
+
+A flat session of that scratch top (the flow's own final parasitics for the top, sign-off's for the partitions) read hold +6.5 ps at FF and setup +6.6 ps at SS, against -2.4 and +10.9 ps in candidate-3's flat check. The repair cost 32 hold cells, and the top's setup at SS fell from +12.1 to +7.2 ps in the flow's final timing. These scratch figures only showed the way; the release run below built and checked the change from a clean clone.
+
+Timing views with their wires
+-----------------------------
+
+The estimate above led to the cause of the gap between the views and the flat session. The partitions' timing views, which the top's flow and the top's sign-off both read, were written in a session that extracted the parasitics and never read them back (run ``2026-12-23-views-1``, on the slice of ``2026-12-23-candidate-4``)::
+
+    view session as written:     Found 9067 unannotated drivers.  mean core_clk latency 114.5 ps at FF, 201.6 ps at SS
+    with the parasitics read:    Found 0 unannotated drivers.     mean core_clk latency 146.2 ps at FF, 260.9 ps at SS
+    clock-to-output arcs of the slice's 203 outputs at FF: 36.4 to 90.1 ps longer with the parasitics read, 47.3 ps on average
+
+The flat check reads each level's sign-off parasitics and was not affected, which is why its figures stood apart from the top's own. The session now writes the parasitics, reads them back and stops if a driver with loads is left unannotated (DR-44, e1f2c55); the lookup's first run of the check stopped on seven drivers, five unread input ports and two NAND2 outputs, none with a load, so the check counts only drivers with loads. With the corrected views, the top's tree stage on 731b706's partitions read::
+
+    before:  Timing 5_cts SS: setup WNS -4.3 TNS -4.3, hold WNS 25.6 TNS 0.0 ps;  Hold buffers 5_cts: 3872 cells, 10.03% of the top's cell area
+    after:   Timing 5_cts SS: setup WNS 20.4 TNS 0.0, hold WNS 25.5 TNS 0.0 ps;   Hold buffers 5_cts: 3757 cells, 9.35% of the top's cell area
+
 Candidate builds
 ----------------
 
@@ -171,5 +343,13 @@ Candidate builds
    * - ``2026-12-23-candidate-3``
      - 6e1337e, from candidate-2's databases
      - none: ``mre_slice``, ``mre_lookup`` and ``mre_top`` are SIGNOFF PASS (the record check not applicable, since the run wrote the record with ``SIGNOFF_ARGS=--record``). Top func setup +13.3 ps at SS, hold +3.1 ps at FF; slice +38.5 / +6.7 ps, clock-pin slew 45.1 ps; lookup +39.1 / +7.2 ps. Own checks: flat hold at FF -2.4 ps on ``copy1_ready`` to ``u_copy_buffer1/read_pointer[0]`` (missed), top hold cells 10.73% (missed), port-register skew 131.6 ps derated (missed); flat setup at SS +10.9 ps, shift +486.9 / +21.1 ps at SS with every clock pin clocked, IR sum, scan shift and reset pass. The clone was moved from 2214f7b to 6e1337e, which changes only the ECO script, before its ECO stage ran.
+
+   * - ``2026-12-23-candidate-4``
+     - dceeda2, clean clone
+     - none: every level SIGNOFF PASS with candidate-3's figures, the record check included (98.6 minutes). Own checks as in candidate-3: flat hold at FF -2.4 ps (missed, fixed in 731b706, section The flat port reference), top hold cells 10.73% and port-register skew 131.6 ps derated (missed).
+
+   * - ``2026-12-23-candidate-5``
+     - e1f2c55, two clean clones
+     - none reached: both builds stopped in the top's ECO, in the repair_design after the hold ladder, with ``RSZ-0074 Failed to build tree from global routes for pin 'u_hub/u_core/place1011/Y' and net 'u_hub/u_core/net1010' ... found route to 1 pins, expected 23``. The corrected views (section Timing views with their wires) had given the tree stage +20.4 ps of setup at SS and 9.35% hold cells, and the ECO's flat reference a shift of -16.4 ps at FF. The same ECO with the incremental route ended and started again before that repair, run on the first build's route-stage database, stopped at the same net, so the change was reverted (928e9ad) and release 1.2 is built without it.
 
 Each miss was fixed at its cause before the next build: heavy slice leaves take BUFx16f (e5e173f, with dc8f705 mending a variable clash that a trial run caught, STA-2203), the top moves a register more than 45 um from its leaf to a nearer one (e5e173f), the ECO repairs slew once more after its hold repair (e5e173f), the registers of a slice leaf across a bank get their own leaf buffer on their side (2214f7b, which took the slice's worst clock-pin slew from 74.4 to 45.1 ps in ``signoff run --only clocks,slack``), and a weak buffer on a net over 150 um takes BUFx12f in the ECO (6e1337e, which on candidate-2's database picks exactly the one failing repeater).

@@ -93,3 +93,10 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-candidate-3,mre_slice,6e1337e from candidate-2's databases (SIGNOFF PASS; clock-pin slew 45.1 ps),38.5,0.0,6.7,0,0,1560.0,release-1.2.rst
 2026-12-23-candidate-3,mre_lookup,6e1337e from candidate-2's databases (SIGNOFF PASS),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
 2026-12-23-candidate-3,mre_top,6e1337e from candidate-2's databases (SIGNOFF PASS; own checks miss flat FF hold -2.4 ps, hold cells 10.73%, port-register skew 131.6 ps),13.3,0.0,3.1,0,0,3014.3,release-1.2.rst
+2026-12-23-candidate-4,all levels,clean clone of dceeda2 (SIGNOFF PASS at every level with candidate-3's figures and record; own checks miss flat FF hold -2.4 ps; 98.6 minutes),13.3,0.0,3.1,0,0,3014.3,release-1.2.rst
+2026-12-23-flatref-1,mre_top,flat sessions of candidate-4's route-stage top; its ECO; Vt closing and final stage again with 731b706's scripts in a scratch folder (flow's final timing; flat FF hold +6.5 ps),7.2,0.0,4.2,0,0,,release-1.2.rst
+2026-12-23-views-1,mre_slice,view sessions of candidate-4's routed slice without and with the parasitics read (9067 drivers unannotated as written; mean latency 114.5 against 146.2 ps at FF),,,,,,,release-1.2.rst
+2026-12-23-candidate-5,mre_top,two clean clones of e1f2c55 (ECO stopped with RSZ-0074; tree stage setup +20.4 ps; hold cells 9.35%),20.4,0.0,10.8,,,,release-1.2.rst
+2026-12-23-release-3,mre_slice,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release),38.5,0.0,6.7,0,0,1560.0,release-1.2.rst
+2026-12-23-release-3,mre_lookup,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
+2026-12-23-release-3,mre_top,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release; own checks miss port-register skew 130.7 ps and top hold cells 10.81%),7.8,0.0,4.2,0,0,3017.0,release-1.2.rst

@@ -6,42 +6,47 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 The floorplan of release 1.1's routed strip (run `2026-12-23-release-2`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, each drawn from its own routed DEF with its SRAMs in orange and its cells in blue, the hub and broadcast stations in the north band, the copy-bus retiming buffers in the south band, and the H-tree in red. Supply rails and straps are left out. More pictures, each naming its run, are in doc/layout.rst.
 
-**Release 1.1 is commit 1482e29, and every level is signed off.** Its release run (`2026-12-23-release-2`) started from a clean clone of that commit with an empty build folder and ran `make -j 2 signoff` as below (73 minutes), then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. The partitions' ports are timed against the budgets that the routed top leaves them (integration notes, section Port budgets of the partitions).
+**Release 1.2 is commit 731b706, and every level is signed off.** Its release run (`2026-12-23-release-3`) started from a clean clone of that commit with an empty build folder and ran `SIGNOFF_ARGS=--record make -j 2 signoff` (96 minutes), so that the record that sign-off compares with comes from the release run itself, then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. Since release 1.1 (commit 1482e29, run `2026-12-23-release-2`):
+
+- shift mode is timed on every register: the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which fail on any pin without one (design review DR-41);
+- the partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`);
+- two builds of one commit give the same files at every stage, GDS included: `optimize_mirroring`, the one stage that did not repeat, runs in a single-threaded session of its own (DR-42);
+- the top repairs the hold of its core inputs against the flat check's port reference as well as its own, which took the flat hold at FF from -2.4 to +6.5 ps (DR-43).
 
 Two of the project's own targets are still missed, and `make signoff` ends with `signoff: not passed: checks` on them:
 
-- port-register skew across the hierarchy: 133.7 ps derated against 100 ps (89.2 ps nominal). The top's port registers run from 414.9 to 473.8 ps at SS, the partitions' from 430.8 to 470.1 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
-- hold cells of the top: 10.35% of its cell area against 10% (8.09% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
+- port-register skew across the hierarchy: 130.7 ps derated against 100 ps (86.9 ps nominal). The top's port registers run from 407.1 to 466.3 ps at SS, the partitions' from 418.1 to 465.2 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
+- hold cells of the top: 10.81% of its cell area against 10% (7.72% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
 
-**Release 1.2 is not cut yet.** Since release 1.1 the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which now fail on any pin without one (design review DR-41). The partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`). `optimize_mirroring`, the one stage that gave another result from run to run, runs in a single-threaded session of its own, and two builds of one flow now give the same files at every stage, GDS included (DR-42, run `2026-12-23-repeat-2`). The first builds of this work missed sign-off on clock-pin and signal slew. Each miss was fixed at its cause, and the latest build (`2026-12-23-candidate-3`, commit 6e1337e) is SIGNOFF PASS at every level, with top setup +13.3 ps at SS and hold +3.1 ps at FF; its figures are the record in runs/signoff.csv. Its release run from a clean clone has not been made yet. Its own-check misses, the port-register skew (131.6 ps derated), the top's hold cells (10.73%) and a flat hold of -2.4 ps at FF on a top port path, are in signoff/pending. The record Towards release 1.2 under runs/ gives the runs, with before-and-after figures.
+A weakness found during the release work is not fixed in this release: the partitions' timing views, which the top's flow and the top's sign-off read, were written without their wire parasitics, so a slice's clock-to-output arcs are 36 to 90 ps short at FF (DR-44, run `2026-12-23-views-1`). The flat check, which reads every level's own parasitics and is the bar between the levels, is not affected and passes in both modes at SS and FF. The fix (e1f2c55) gave the top a better tree stage (setup +20.4 against -4.3 ps at SS, 9.35% against 10.03% hold cells), but both clean builds of it stopped in the top's ECO on a stale global route (RSZ-0074, run `2026-12-23-candidate-5`), so it was reverted and release 1.2 is built without it; the record Release 1.2 under runs/ gives the state of that work.
 
-Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 record, both under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
+Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 and 1.2 records, all under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Every figure below is from the release run `2026-12-23-release-2` on commit 1482e29 unless the row names another run.
+Every figure below is from the release run `2026-12-23-release-3` on commit 731b706 unless the row names another run.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
 | first-copy latency | at most 15 cycles | 12 cycles | `signoff` bench, `+test=workload` |
 | full fan-out throughput | 16 cycles a descriptor | 16 | `signoff` bench, `+test=workload` |
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
-| routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +13.6 ps at SS / +2.9 ps at FF, shift +5,244 / +2.9 ps, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.3 ps at SS / +2.5 ps at FF, shift +5,201 / +0.5 ps, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +26.9 ps at SS / +10.6 ps at FF, shift +482.4 / +10.6 ps; DRC and LVS pass; SIGNOFF PASS. Release 1.1's build of the top did not repeat exactly (another clean build read +16.9 ps at SS); since DR-42 two builds give the same top, so the figure has no spread between builds | release |
+| routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +38.5 ps at SS / +6.7 ps at FF, shift +5,141.5 / +6.7 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
+| routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.1 ps at SS / +7.2 ps at FF, shift +4,758.7 / +8.0 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
+| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +7.8 ps at SS / +4.2 ps at FF, shift +484.7 / +4.2 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. Two builds of the release commit give the same top (run `2026-12-23-repeat-3`), so the setup figure has no spread between builds | release |
 | outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | release |
 | plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | release |
-| H-tree tap skew at SS | at most 20 ps | 6.2 ps nominal, 40.1 ps derated | own clock-targets check, release |
-| port-register skew across the hierarchy | at most 100 ps | 89.2 ps nominal, 133.7 ps derated: missed | own clock-targets check, release |
-| insertion delay to every clock pin | at most 595 ps | 495.1 ps nominal, 519.9 ps derated | own clock-targets check, release |
-| hold buffers | under 10% of cell area | slice 7.93%, lookup 4.20%, top 10.35% of its own cells (missed); 8.09% over all levels | own design-targets check, release |
-| flat setup and hold at SS and FF | closed in both modes | func +10.2 / +25.4 ps at SS, +217.7 / +2.5 ps at FF; shift +482.4 / +25.4 ps at SS, +675.4 / +2.5 ps at FF with every clock pin clocked (the release run's shift figures, +36.0 and +2.8 ps, left out the 14,426 registers behind the clock gates) | own flat-timing check, release; shift on all registers `2026-12-23-shift-1` |
-| static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.332%, top 1.218% on VDD; summed 1.550% on VDD and 1.330% on VSS | `signoff` of each level, own IR-sum check, release |
+| H-tree tap skew at SS | at most 20 ps | 13.4 ps nominal, 44.2 ps derated | own clock-targets check, release |
+| port-register skew across the hierarchy | at most 100 ps | 86.9 ps nominal, 130.7 ps derated: missed | own clock-targets check, release |
+| insertion delay to every clock pin | at most 595 ps | 515.8 ps nominal, 541.6 ps derated | own clock-targets check, release |
+| hold buffers | under 10% of cell area | slice 7.03%, lookup 4.40%, top 10.81% of its own cells (missed); 7.72% over all levels | own design-targets check, release |
+| flat setup and hold at SS and FF | closed in both modes | func +6.6 / +21.2 ps at SS, +210.2 / +6.5 ps at FF; shift +484.7 / +21.2 ps at SS, +675.7 / +6.5 ps at FF; TNS 0; every one of the 16,318 register and macro clock pins has a clock arrival in every mode and corner | own flat-timing check, release |
+| static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.317%, top 1.219% on VDD; summed 1.543% on VDD and 1.324% on VSS | `signoff` of each level, own IR-sum check, release |
 | scan shift through every chain | every chain | 4 + 4 partition chains and 25 flat top chains shift | own scan check, release |
 | four-state reset | no control output unknown after reset | passes | own reset check, release |
 
-Power at TT on the workload is 135.2 mW for the whole strip (slice 19.91 mW, lookup 52.08 mW). Cell counts at synthesis against the plan's estimates: `mre_slice` 6,290 with the narrowed copy port (6,523 at freeze; about 20,000 planned), `mre_lookup` 7,887 (about 20,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. runs/signoff.csv is written by `signoff run --record`.
+Power at TT on the workload is 135.2 mW for the whole strip (slice 19.90 mW, lookup 52.09 mW). Cell counts at synthesis against the plan's estimates: `mre_slice` 6,290 with the narrowed copy port (6,523 at freeze; about 20,000 planned), `mre_lookup` 7,887 (about 20,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. runs/signoff.csv is written by `signoff run --record`.
 
 ## Tools
 
