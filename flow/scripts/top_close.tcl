@@ -28,7 +28,14 @@ proc worst {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
-# The combinational cells of a path's data part, each once.
+# The combinational cells of a path's data part, each once, in the order of
+# their names. Sorted as handles, they came in the order of their addresses
+# in memory, which changes from run to run: two clean builds of 731b706
+# tried the swaps in another order, kept six and five, and wrote different
+# databases from the same ECO database (runs 2026-12-23-release-3 and
+# 2026-12-23-repeat-3). Sorted by name, two runs of the closing and final
+# stages from the repeat's ECO database wrote the same databases (run
+# 2026-12-24-repeat-4).
 proc data_cells {path} {
   set cells {}
   foreach point [lrange [get_property $path points] 1 end] {
@@ -42,7 +49,7 @@ proc data_cells {path} {
     }
     lappend cells $inst
   }
-  return [lsort -unique $cells]
+  return [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
 }
 
 proc flavour {inst tag} {
