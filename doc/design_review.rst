@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Four findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-44). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-43 in the constraints and the flow, DR-44 not yet, and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Five findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-45). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-43 and DR-45 in the constraints and the flow, DR-44 not yet, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -235,6 +235,11 @@ Findings
      - serious
      - Not yet built. The fix is for the view's session to write the extracted parasitics and read them back before ``write_timing_model``, and to stop if any driver with loads is left unannotated. Tried in e1f2c55, it gave the top a better tree stage, but the top's ECO then stopped in its second repair_design on a stale global route (RSZ-0074), so it was reverted (928e9ad) and release 1.2 is built without it. The flat check, which reads every level's own parasitics, stays the bar between the levels.
      - ``2026-12-23-views-1`` (the slice's view session without and with the parasitics read); ``2026-12-23-candidate-5`` (clean builds of e1f2c55: tree stage setup +20.4 ps at SS against -4.3 ps, hold cells 9.35% against 10.03%; ECO stopped with RSZ-0074)
+   * - DR-45
+     - Two clean builds of the release commit 731b706 gave the same files up to the top's ECO and different databases from its threshold-voltage closing: six swaps kept in one, five in the other. The closing sorted each path's cells as database handles, which orders them by their memory addresses, so the swaps were tried in an order that changed from run to run.
+     - moderate
+     - The closing sorts the cells by name (ed46ad0).
+     - ``2026-12-23-release-3`` against ``2026-12-23-repeat-3`` (scripts/compare_builds.py: first stage that differs 6_final.odb); ``2026-12-24-repeat-4`` (the close and final stages twice from one ECO database with the fix: the same databases); a pair of clean builds of the fix is still to be made
 
 Checked and found sound
 -----------------------

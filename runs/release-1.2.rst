@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 731b706, and its release run is ``2026-12-23-release-3``. It times shift mode on every register, builds each partition to the port budgets that release 1.1's top leaves it, builds the same top from every clean clone, and repairs the top's hold against the flat check's port reference as well as its own. Every level is SIGNOFF PASS, also under the release bars, and the project's own checks pass but for the two misses that stand after three attempts: the port-register skew across the hierarchy and the top's hold cells. The sections after the release run give each piece of work with its runs, in the order it was done.
+Release 1.2 is commit 731b706, and its release run is ``2026-12-23-release-3``. It times shift mode on every register, builds each partition to the port budgets that release 1.1's top leaves it, removes the one tool stage that did not repeat, and repairs the top's hold against the flat check's port reference as well as its own. Every level is SIGNOFF PASS, also under the release bars, and the project's own checks pass but for the two misses that stand after three attempts: the port-register skew across the hierarchy and the top's hold cells. Two items stay open: a second clean build of 731b706 gave another top in the last stage, from an order in the project's Vt-closing script (section The release commit built twice), and the partitions' timing views lack their wire parasitics (section Timing views with their wires). The sections after the release run give each piece of work with its runs, in the order it was done.
 
 Release run
 -----------
@@ -125,7 +125,7 @@ Against release 1.1:
      - 135.2 mW
    * - two clean builds of the release commit
      - not the same top (+26.9 and +16.9 ps of setup)
-     - see section A repeatable top
+     - the same files up to the top's ECO; the Vt closing kept six swaps in one and five in the other, with the same flow timing (section The release commit built twice)
 
 The top's setup at SS fell from +26.9 to +7.8 ps: the top branch is trimmed to the partitions' port registers at SS and FF (release 1.1), the partitions were rebuilt against new budgets, and the hold repair against the flat reference adds delay on the core inputs' paths (+13.3 ps in candidate-3 before it). The partitions' setup rose: the slice from +13.6 to +38.5 ps with its new budgets and leaf buffers.
 
@@ -323,6 +323,21 @@ The flat check reads each level's sign-off parasitics and was not affected, whic
 
     before:  Timing 5_cts SS: setup WNS -4.3 TNS -4.3, hold WNS 25.6 TNS 0.0 ps;  Hold buffers 5_cts: 3872 cells, 10.03% of the top's cell area
     after:   Timing 5_cts SS: setup WNS 20.4 TNS 0.0, hold WNS 25.5 TNS 0.0 ps;   Hold buffers 5_cts: 3757 cells, 9.35% of the top's cell area
+
+The release commit built twice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``2026-12-23-repeat-3`` built 731b706 a second time, from its own clean clone and an empty build folder, while other runs shared the machine. scripts/compare_builds.py against the release run's build folder::
+
+    mre_slice: every stage the same
+    mre_lookup: every stage the same
+    mre_top     6_eco.odb        same     9758b7ab975480c9 9758b7ab975480c9
+    mre_top     6_final.odb      DIFFERS  8c76e137350b6923 da95a8082b9fdd1e
+    mre_top     6_final.def      DIFFERS  215fe683081b1909 085a247d0c4fba63
+    mre_top     6_final.gds      DIFFERS  b1e761facea8ee60 f0592d27d84f799e
+    mre_top: first stage that differs: 6_final.odb
+
+Every stage up to the ECO gave the same files, and so did the Vt closing's extraction (its SPEF differs only in its date). The closing then kept six threshold-voltage swaps in the release run and five in the repeat: the release run also swapped ``u_copy_buffer0/_2191_`` to ``AOI21x1_ASAP7_75t_L``. Both report the same setup (+7.2 ps at SS) and hold (+4.2 ps at FF) in the flow's final timing, and the repeat's sign-off, SIGNOFF PASS at every level, gave the release run's figures (top +7.8 ps at SS, +4.2 ps at FF, 3,017.0 um2), so the difference leaves no spread in the figures. The cause is the project's own script, not a tool stage: the closing collected each path's cells as database handles and sorted them as strings, which orders them by their addresses in memory, so the swaps were tried in an order that changes from run to run, and a swap is kept only if it still helps when its turn comes. The earlier pair of builds (``2026-12-23-repeat-2``) happened to agree. So release 1.2 does not yet meet the issue's bar of two clean builds with the same GDS. The closing now sorts the cells by name (ed46ad0). Its close and final stages, run twice from the repeat's ECO database in scratch folders (run ``2026-12-24-repeat-4``), wrote the same swap list, database and DEF (6_final.odb ``cb1fb0a64bed`` both times), with six swaps, a different six from the release run's, and the same flow timing (+7.2 ps at SS, +4.2 ps at FF, 4,313 hold cells). A clean build of ed46ad0 against a second one is still to be made.
 
 Candidate builds
 ----------------

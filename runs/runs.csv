@@ -100,3 +100,5 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-release-3,mre_slice,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release),38.5,0.0,6.7,0,0,1560.0,release-1.2.rst
 2026-12-23-release-3,mre_lookup,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
 2026-12-23-release-3,mre_top,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release; own checks miss port-register skew 130.7 ps and top hold cells 10.81%),7.8,0.0,4.2,0,0,3017.0,release-1.2.rst
+2026-12-23-repeat-3,all levels,second clean clone of 731b706 (same stage files up to the top's ECO; the Vt closing kept five swaps against six; the same sign-off figures; every level SIGNOFF PASS),7.8,0.0,4.2,0,0,3017.0,release-1.2.rst
+2026-12-24-repeat-4,mre_top,Vt closing and final stage twice from repeat-3's ECO database with ed46ad0's closing (the same databases both times),7.2,0.0,4.2,,,,release-1.2.rst

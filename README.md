@@ -10,7 +10,7 @@ The floorplan of release 1.1's routed strip (run `2026-12-23-release-2`): west t
 
 - shift mode is timed on every register: the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which fail on any pin without one (design review DR-41);
 - the partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`);
-- two builds of one commit give the same files at every stage, GDS included: `optimize_mirroring`, the one stage that did not repeat, runs in a single-threaded session of its own (DR-42);
+- `optimize_mirroring`, the tool stage that gave another placement from run to run, runs in a single-threaded session of its own (DR-42); two clean builds of the release commit then gave the same files up to the top's ECO, and differed in the top's threshold-voltage closing, whose script tried its swaps in an order taken from memory addresses (run `2026-12-23-repeat-3`; the script sorts by name since ed46ad0, and two runs of the closing from one ECO database then agree, run `2026-12-24-repeat-4`; DR-45);
 - the top repairs the hold of its core inputs against the flat check's port reference as well as its own, which took the flat hold at FF from -2.4 to +6.5 ps (DR-43).
 
 Two of the project's own targets are still missed, and `make signoff` ends with `signoff: not passed: checks` on them:
@@ -33,7 +33,7 @@ Every figure below is from the release run `2026-12-23-release-3` on commit 731b
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
 | routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +38.5 ps at SS / +6.7 ps at FF, shift +5,141.5 / +6.7 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
 | routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.1 ps at SS / +7.2 ps at FF, shift +4,758.7 / +8.0 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +7.8 ps at SS / +4.2 ps at FF, shift +484.7 / +4.2 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. Two builds of the release commit give the same top (run `2026-12-23-repeat-3`), so the setup figure has no spread between builds | release |
+| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +7.8 ps at SS / +4.2 ps at FF, shift +484.7 / +4.2 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. A second clean build of the release commit (run `2026-12-23-repeat-3`) equals it up to the ECO and then keeps one threshold-voltage swap fewer, with the same +7.2 ps in the flow's final timing; the cause, an order taken from memory addresses in the closing script, is fixed after the release (ed46ad0, DR-45) | release |
 | outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | release |
 | plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | release |
