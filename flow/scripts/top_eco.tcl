@@ -176,6 +176,14 @@ repair_hold_ladder
 # an HB1xp67 drove a scan input 20 fF away at 0.466 ns of slew at SS, and
 # its neighbours loaded their flops' outputs past 0.32 ns (run
 # 2026-12-23-candidate-1, sign-off), so the repair runs again after them.
+# This repair reads its nets on placement estimates: on global routes it
+# stopped with RSZ-0074 on a net of the hub whose route the session did
+# not hold (route to 1 of its 23 pins, run 2026-12-23-candidate-5, with
+# the partitions' views carrying their parasitics). Ending and restarting
+# the incremental route before it did not help. On placement estimates the
+# same build reached sign-off, SIGNOFF PASS at every level (run
+# 2026-12-24-views-2). Nothing after this repair reads timing.
+estimate_parasitics -placement
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 250
 
