@@ -550,7 +550,7 @@ Every level of release 1.2 is SIGNOFF PASS, also under the release bars. The fir
    * - hold cells of the top
      - 10.81% of the top's own cell area against 10% (7.72% over all levels)
    * - partitions' timing views
-     - the Liberty views of the partitions, which the top's flow and the top's sign-off read, carry no wire parasitics (design review DR-44): a slice's clock-to-output arcs are 36 to 90 ps short at FF and its registers 31.7 ps early against its clock port. The flat check reads every level's own parasitics and passes in both modes at SS and FF. The hand-off's Liberty views are written the same way, so a chip timer that reads them sees the same shortfall; the flat reports and the partitions' SPEF are the reference until the views are fixed
+     - the Liberty views of the partitions, which the top's flow and the top's sign-off read, carry no wire parasitics (design review DR-44): a slice's clock-to-output arcs are 36 to 90 ps short at FF and its registers 31.7 ps early against its clock port. The flat check reads every level's own parasitics and passes in both modes at SS and FF. The hand-off's Liberty views are written the same way, so a chip timer that reads them sees the same shortfall; the flat reports and the partitions' SPEF are the reference until the views are fixed. The fix is on main since 4f0a28c and its build passes sign-off at every level (run ``2026-12-24-views-2``), but no release carries it yet
    * - partition port budgets
      - both partitions are built and signed off against the committed budgets of run ``2026-12-23-budgets-3``, which come from release 1.1's layout; the budgets are written again from each new top with ``make budgets``
    * - SRAM views

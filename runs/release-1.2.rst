@@ -319,7 +319,7 @@ The estimate above led to the cause of the gap between the views and the flat se
     with the parasitics read:    Found 0 unannotated drivers.     mean core_clk latency 146.2 ps at FF, 260.9 ps at SS
     clock-to-output arcs of the slice's 203 outputs at FF: 36.4 to 90.1 ps longer with the parasitics read, 47.3 ps on average
 
-The flat check reads each level's sign-off parasitics and was not affected, which is why its figures stood apart from the top's own. The session now writes the parasitics, reads them back and stops if a driver with loads is left unannotated (DR-44, e1f2c55); the lookup's first run of the check stopped on seven drivers, five unread input ports and two NAND2 outputs, none with a load, so the check counts only drivers with loads. With the corrected views, the top's tree stage on 731b706's partitions read::
+The flat check reads each level's sign-off parasitics and was not affected, which is why its figures stood apart from the top's own. The session now writes the parasitics, reads them back and stops if a driver with loads is left unannotated (DR-44, e1f2c55, on main again since 4f0a28c with the ECO change of run ``2026-12-24-views-2``); the lookup's first run of the check stopped on seven drivers, five unread input ports and two NAND2 outputs, none with a load, so the check counts only drivers with loads. With the corrected views, the top's tree stage on 731b706's partitions read::
 
     before:  Timing 5_cts SS: setup WNS -4.3 TNS -4.3, hold WNS 25.6 TNS 0.0 ps;  Hold buffers 5_cts: 3872 cells, 10.03% of the top's cell area
     after:   Timing 5_cts SS: setup WNS 20.4 TNS 0.0, hold WNS 25.5 TNS 0.0 ps;   Hold buffers 5_cts: 3757 cells, 9.35% of the top's cell area
@@ -366,5 +366,8 @@ Candidate builds
    * - ``2026-12-23-candidate-5``
      - e1f2c55, two clean clones
      - none reached: both builds stopped in the top's ECO, in the repair_design after the hold ladder, with ``RSZ-0074 Failed to build tree from global routes for pin 'u_hub/u_core/place1011/Y' and net 'u_hub/u_core/net1010' ... found route to 1 pins, expected 23``. The corrected views (section Timing views with their wires) had given the tree stage +20.4 ps of setup at SS and 9.35% hold cells, and the ECO's flat reference a shift of -16.4 ps at FF. The same ECO with the incremental route ended and started again before that repair, run on the first build's route-stage database, stopped at the same net, so the change was reverted (928e9ad) and release 1.2 is built without it.
+   * - ``2026-12-24-views-2``
+     - e1f2c55 with the ECO's last repair_design on placement estimates, from candidate-5's route-stage database; 4f0a28c holds both changes and also ed46ad0's order in the Vt closing, which this build did not have
+     - none: every level SIGNOFF PASS. Top func +23.8 ps at SS / +9.9 ps at FF, shift +467.4 / +9.9 ps; flat +23.5 ps at SS / +2.8 ps at FF in both modes, 0 of 16,318 clock pins without arrival; tap skew 3.6 ps nominal; own checks miss the port-register skew (130.8 ps derated) and the top's hold cells (10.54%; 7.65% over all levels). Built after the release run, on main since 4f0a28c; its own release run is still to be made.
 
 Each miss was fixed at its cause before the next build: heavy slice leaves take BUFx16f (e5e173f, with dc8f705 mending a variable clash that a trial run caught, STA-2203), the top moves a register more than 45 um from its leaf to a nearer one (e5e173f), the ECO repairs slew once more after its hold repair (e5e173f), the registers of a slice leaf across a bank get their own leaf buffer on their side (2214f7b, which took the slice's worst clock-pin slew from 74.4 to 45.1 ps in ``signoff run --only clocks,slack``), and a weak buffer on a net over 150 um takes BUFx12f in the ECO (6e1337e, which on candidate-2's database picks exactly the one failing repeater).

@@ -102,3 +102,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-release-3,mre_top,release 1.2: clean clone of 731b706 (SIGNOFF PASS; also under --release; own checks miss port-register skew 130.7 ps and top hold cells 10.81%),7.8,0.0,4.2,0,0,3017.0,release-1.2.rst
 2026-12-23-repeat-3,all levels,second clean clone of 731b706 (same stage files up to the top's ECO; the Vt closing kept five swaps against six; the same sign-off figures; every level SIGNOFF PASS),7.8,0.0,4.2,0,0,3017.0,release-1.2.rst
 2026-12-24-repeat-4,mre_top,Vt closing and final stage twice from repeat-3's ECO database with ed46ad0's closing (the same databases both times),7.2,0.0,4.2,,,,release-1.2.rst
+2026-12-24-views-2,all levels,e1f2c55 with the ECO's last repair on placement estimates (in 4f0a28c; built without ed46ad0's Vt-closing order) from candidate-5's route-stage database (every level SIGNOFF PASS; flat passes; own checks miss port-register skew 130.8 ps and top hold cells 10.54%),23.8,0.0,9.9,0,0,3010.3,release-1.2.rst

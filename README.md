@@ -18,7 +18,7 @@ Two of the project's own targets are still missed, and `make signoff` ends with 
 - port-register skew across the hierarchy: 130.7 ps derated against 100 ps (86.9 ps nominal). The top's port registers run from 407.1 to 466.3 ps at SS, the partitions' from 418.1 to 465.2 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
 - hold cells of the top: 10.81% of its cell area against 10% (7.72% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
 
-A weakness found during the release work is not fixed in this release: the partitions' timing views, which the top's flow and the top's sign-off read, were written without their wire parasitics, so a slice's clock-to-output arcs are 36 to 90 ps short at FF (DR-44, run `2026-12-23-views-1`). The flat check, which reads every level's own parasitics and is the bar between the levels, is not affected and passes in both modes at SS and FF. The fix (e1f2c55) gave the top a better tree stage (setup +20.4 against -4.3 ps at SS, 9.35% against 10.03% hold cells), but both clean builds of it stopped in the top's ECO on a stale global route (RSZ-0074, run `2026-12-23-candidate-5`), so it was reverted and release 1.2 is built without it; the record Release 1.2 under runs/ gives the state of that work.
+A weakness found during the release work is not fixed in this release: the partitions' timing views, which the top's flow and the top's sign-off read, were written without their wire parasitics, so a slice's clock-to-output arcs are 36 to 90 ps short at FF (DR-44, run `2026-12-23-views-1`). The flat check, which reads every level's own parasitics and is the bar between the levels, is not affected and passes in both modes at SS and FF. The fix is on main since 4f0a28c, with the top ECO's last slew repair on placement estimates, since on global routes it stopped with RSZ-0074 once the views were right (run `2026-12-23-candidate-5`). That build (run `2026-12-24-views-2`) is SIGNOFF PASS at every level, with top setup +23.8 ps at SS and hold +9.9 ps at FF, 10.54% top hold cells and flat timing passing; its release run from a clean clone, with a second build to compare, is still to be made.
 
 Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 and 1.2 records, all under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
 
