@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Five findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-45). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-45 in the constraints and the flow (DR-44 and DR-45 after release 1.2), and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Five findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-45). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-45 in the constraints and the flow (DR-44 and DR-45 in release 1.2.1), and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -233,13 +233,13 @@ Findings
    * - DR-44
      - The partitions' timing views, which the top's flow and the top's sign-off read, were written in a session that had extracted the parasitics but not read them back: ``report_parasitic_annotation`` found all 9,067 of the slice's drivers unannotated. The slice's registers sat 114.5 ps after its clock port at FF in that session and 146.2 ps with the parasitics read (201.6 against 260.9 ps at SS), its clock-to-output arcs at FF were 36 to 90 ps short (47 ps on average over 203 outputs), and its input checks saw its clock equally early. The flat check, which reads every level's sign-off parasitics, was not affected.
      - serious
-     - Built after release 1.2 (4f0a28c), not in it. The view's session writes the extracted parasitics and reads them back before ``write_timing_model``, and stops if any driver with loads is left unannotated. With the corrected views the top's ECO stopped in its last repair_design on a stale global route (RSZ-0074), so that repair now reads placement estimates.
-     - ``2026-12-23-views-1`` (the slice's view session without and with the parasitics read); ``2026-12-23-candidate-5`` (the ECO's stop); ``2026-12-24-views-2`` (every level SIGNOFF PASS, top +23.8 ps at SS and +9.9 ps at FF, flat timing passing); a release run of it is still to be made
+     - In release 1.2.1 (4f0a28c), not in release 1.2. The view's session writes the extracted parasitics and reads them back before ``write_timing_model``, and stops if any driver with loads is left unannotated. With the corrected views the top's ECO stopped in its last repair_design on a stale global route (RSZ-0074), so that repair now reads placement estimates.
+     - ``2026-12-23-views-1`` (the slice's view session without and with the parasitics read); ``2026-12-23-candidate-5`` (the ECO's stop); ``2026-12-24-views-2`` (every level SIGNOFF PASS, top +23.8 ps at SS and +9.9 ps at FF, flat timing passing); release 1.2.1's run ``2026-12-24-release-4`` (every level SIGNOFF PASS, also under the release bars, with the same top figures)
    * - DR-45
      - Two clean builds of the release commit 731b706 gave the same files up to the top's ECO and different databases from its threshold-voltage closing: six swaps kept in one, five in the other. The closing sorted each path's cells as database handles, which orders them by their memory addresses, so the swaps were tried in an order that changed from run to run.
      - moderate
-     - The closing sorts the cells by name (ed46ad0).
-     - ``2026-12-23-release-3`` against ``2026-12-23-repeat-3`` (scripts/compare_builds.py: first stage that differs 6_final.odb); ``2026-12-24-repeat-4`` (the close and final stages twice from one ECO database with the fix: the same databases); a pair of clean builds of the fix is still to be made
+     - The closing sorts the cells by name (ed46ad0, in release 1.2.1).
+     - ``2026-12-23-release-3`` against ``2026-12-23-repeat-3`` (scripts/compare_builds.py: first stage that differs 6_final.odb); ``2026-12-24-repeat-4`` (the close and final stages twice from one ECO database with the fix: the same databases, six swaps each); ``2026-12-24-release-4`` against ``2026-12-24-repeat-5`` (two clean builds of 67e7623: every stage file the same, GDS included; their closing kept no swap, so this pair shows the whole build repeating and repeat-4 the fixed order)
 
 Checked and found sound
 -----------------------

@@ -1,62 +1,74 @@
 Matelica-MRE integration notes
 ==============================
 
-Matelica-MRE is delivered as one hard block, ``mre_top``: a strip that sits between the ingress pipeline (north) and the traffic manager (south). It holds, west to east, ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated, with the top's own logic in a north band (AHB hub, broadcast stations, H-tree) and a south band (the four copy-bus retiming buffers). Every level of release 1.2 (commit 731b706, run ``2026-12-23-release-3``) is SIGNOFF PASS, also under the release bars, and the open items are listed at the end of these notes. What is seen at every port, the reset behaviour and the address map are given in the Matelica-MRE interface note. These notes cover only what the chip needs to place, clock, power and time the block.
+Matelica-MRE is delivered as one hard block, ``mre_top``: a strip that sits between the ingress pipeline (north) and the traffic manager (south). It holds, west to east, ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated, with the top's own logic in a north band (AHB hub, broadcast stations, H-tree) and a south band (the four copy-bus retiming buffers). Every level of release 1.2.1 (commit 67e7623, run ``2026-12-24-release-4``) is SIGNOFF PASS, also under the release bars, and the open items are listed at the end of these notes. What is seen at every port, the reset behaviour and the address map are given in the Matelica-MRE interface note. These notes cover only what the chip needs to place, clock, power and time the block.
 
 Figures
 -------
 
-The figures of the routed block are kept in this table alone, apart from the port budgets and the open items, which have tables of their own. They come from the release runs ``2026-12-23-release-1`` (commit c64bcf2), ``2026-12-23-release-2`` (commit 1482e29) and ``2026-12-23-release-3`` (commit 731b706), each a clean build.
+The figures of the routed block are kept in this table alone, apart from the port budgets and the open items, which have tables of their own. They come from the release runs ``2026-12-23-release-1`` (commit c64bcf2), ``2026-12-23-release-2`` (commit 1482e29), ``2026-12-23-release-3`` (commit 731b706) and ``2026-12-24-release-4`` (commit 67e7623, release 1.2.1), each a clean build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - figure
      - release 1.0
      - release 1.1
      - release 1.2
+     - release 1.2.1
    * - ``mre_top`` outline
      - 468.72 x 96.93 um (4.84:1); the lookup stands 2.16 um lower than the slices
+     - the same
      - the same
      - the same
    * - ``mre_slice`` and ``mre_lookup`` outlines
      - 65.232 x 74.0 um and 188.784 x 74.0 um
      - the same
      - the same
+     - the same
    * - ``mre_top`` signal pins, north and south edges
      - 262 on M5 at x 175.9 to 277.8 um (north); 932 on M5 at x 2.5 to 466.1 um, each ``copy<N>_`` bus under ``u_slice<N>`` (south)
+     - placed by the same floorplan script; not measured again
      - placed by the same floorplan script; not measured again
      - placed by the same floorplan script; not measured again
    * - ``core_clk`` pin
      - north edge on M5, x 234.35 um
      - the same
      - the same
+     - the same
    * - supply pins
      - bump pads, 16 um squares on a 40 um checkerboard in three rows of twelve: 18 for VDD and 18 for VSS
+     - the same
      - the same
      - the same
    * - mean ``core_clk`` latency at the top's port registers, SS (sign-off)
      - 482.1 ps (438.8 ps earliest)
      - 444.8 ps (474.6 ps latest)
      - 440.9 ps (467.0 ps latest)
+     - 446.2 ps (469.7 ps latest in the own clock-targets check)
    * - ``core_clk`` latency at the partitions' port registers, SS (own check)
      - 452 to 472 ps mean by partition (east slices earliest)
      - 447.0 to 457.3 ps mean by partition, 430.8 to 470.1 ps in all
      - 438.2 to 446.9 ps mean by partition, 418.1 to 465.2 ps in all
+     - 439.3 to 443.2 ps mean by partition, 418.3 to 459.4 ps in all
    * - latest ``core_clk`` arrival at any clock pin, SS
      - 559.4 ps nominal, 587.4 ps derated (limit 595 ps derated)
      - 495.1 ps nominal, 519.9 ps derated
      - 515.8 ps nominal, 541.6 ps derated
+     - 511.0 ps nominal, 536.6 ps derated
    * - H-tree tap skew, SS nominal
      - 13.0 ps (limit 20 ps)
      - 6.2 ps
      - 13.4 ps
+     - 3.6 ps
    * - power, all levels together (sign-off, SRAMs estimated)
      - 134.9 mW
      - 135.2 mW
      - 135.2 mW
+     - 135.2 mW
    * - current per rail at 0.7 V
+     - 193 mA
      - 193 mA
      - 193 mA
      - 193 mA
@@ -64,22 +76,27 @@ The figures of the routed block are kept in this table alone, apart from the por
      - 1.218% / 1.550%
      - 1.218% / 1.550%
      - 1.219% / 1.543%
+     - 1.219% / 1.543%
    * - static drop, top / summed over the levels, VSS
      - 0.984% / 1.330%
      - 0.985% / 1.330%
+     - 0.984% / 1.324%
      - 0.984% / 1.324%
    * - static drop, slice / lookup, VDD
      - 0.325% / 0.332%
      - 0.325% / 0.332%
      - 0.325% / 0.317%
+     - 0.325% / 0.317%
    * - sign-off setup / hold WNS of the top
      - -8.3 ps at SS / +8.6 ps at FF
      - +26.9 ps at SS / +10.6 ps at FF
      - +7.8 ps at SS / +4.2 ps at FF
+     - +23.8 ps at SS / +9.9 ps at FF
    * - flat worst setup / hold slack
      - +4.3 ps at SS (func) / -1.2 ps at FF (func); shift mode closed
      - +10.2 ps at SS (func) / +2.5 ps at FF (func); shift mode closed
      - +6.6 ps at SS (func) / +6.5 ps at FF (func); shift mode closed, every clock pin clocked
+     - +23.5 ps at SS (func) / +2.8 ps at FF (func); shift mode closed, every clock pin clocked
 
 The power and current figures rest on the SRAMs' abstract models, with 3 mW counted for each macro, so they are estimates.
 
@@ -537,7 +554,7 @@ The flat reports and the budgets read each level's sign-off output (its exported
 Open items
 ----------
 
-Every level of release 1.2 is SIGNOFF PASS, also under the release bars. The first two items come from the project's own checks of that release run, the timing views' item from a probe made during the release work. The pending list of the sign-off configuration carries the open items with their figures.
+Every level of release 1.2.1 is SIGNOFF PASS, also under the release bars (run ``2026-12-24-release-4``). The first two items come from the project's own checks of that release run. The partitions' timing views, open in release 1.2 (design review DR-44), carry their wire parasitics in release 1.2.1, and so do the hand-off's Liberty views, which the same script writes. The pending list of the sign-off configuration carries the open items with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -546,11 +563,9 @@ Every level of release 1.2 is SIGNOFF PASS, also under the release bars. The fir
    * - item
      - figure
    * - port-register skew across the hierarchy
-     - 86.9 ps nominal (budget 45 ps) and 130.7 ps derated against 100 ps (design review DR-34); the top's port registers run from 407.1 to 466.3 ps at SS
+     - 86.6 ps nominal (budget 45 ps) and 130.8 ps derated against 100 ps (design review DR-34); the top's port registers run from 411.1 to 469.7 ps at SS
    * - hold cells of the top
-     - 10.81% of the top's own cell area against 10% (7.72% over all levels)
-   * - partitions' timing views
-     - the Liberty views of the partitions, which the top's flow and the top's sign-off read, carry no wire parasitics (design review DR-44): a slice's clock-to-output arcs are 36 to 90 ps short at FF and its registers 31.7 ps early against its clock port. The flat check reads every level's own parasitics and passes in both modes at SS and FF. The hand-off's Liberty views are written the same way, so a chip timer that reads them sees the same shortfall; the flat reports and the partitions' SPEF are the reference until the views are fixed. The fix is on main since 4f0a28c and its build passes sign-off at every level (run ``2026-12-24-views-2``), but no release carries it yet
+     - 10.54% of the top's own cell area against 10% (7.65% over all levels)
    * - partition port budgets
      - both partitions are built and signed off against the committed budgets of run ``2026-12-23-budgets-3``, which come from release 1.1's layout; the budgets are written again from each new top with ``make budgets``
    * - SRAM views

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 731b706, and its release run is ``2026-12-23-release-3``. It times shift mode on every register, builds each partition to the port budgets that release 1.1's top leaves it, removes the one tool stage that did not repeat, and repairs the top's hold against the flat check's port reference as well as its own. Every level is SIGNOFF PASS, also under the release bars, and the project's own checks pass but for the two misses that stand after three attempts: the port-register skew across the hierarchy and the top's hold cells. Two items stay open: a second clean build of 731b706 gave another top in the last stage, from an order in the project's Vt-closing script (section The release commit built twice), and the partitions' timing views lack their wire parasitics (section Timing views with their wires). The sections after the release run give each piece of work with its runs, in the order it was done.
+Release 1.2 is commit 731b706, and its release run is ``2026-12-23-release-3``. It times shift mode on every register, builds each partition to the port budgets that release 1.1's top leaves it, removes the one tool stage that did not repeat, and repairs the top's hold against the flat check's port reference as well as its own. Every level is SIGNOFF PASS, also under the release bars, and the project's own checks pass but for the two misses that stand after three attempts: the port-register skew across the hierarchy and the top's hold cells. Two items stay open: a second clean build of 731b706 gave another top in the last stage, from an order in the project's Vt-closing script (section The release commit built twice), and the partitions' timing views lack their wire parasitics (section Timing views with their wires). Both are closed in release 1.2.1 (commit 67e7623, run ``2026-12-24-release-4``), whose record follows this one. The sections after the release run give each piece of work with its runs, in the order it was done.
 
 Release run
 -----------

@@ -92,7 +92,7 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-repeat-2,all levels,clean clone of 8007573 (same stage files as candidate-2 at every level; the same sign-off figures),,,,,,,release-1.2.rst
 2026-12-23-candidate-3,mre_slice,6e1337e from candidate-2's databases (SIGNOFF PASS; clock-pin slew 45.1 ps),38.5,0.0,6.7,0,0,1560.0,release-1.2.rst
 2026-12-23-candidate-3,mre_lookup,6e1337e from candidate-2's databases (SIGNOFF PASS),39.1,0.0,7.2,0,0,1497.0,release-1.2.rst
-2026-12-23-candidate-3,mre_top,6e1337e from candidate-2's databases (SIGNOFF PASS; own checks miss flat FF hold -2.4 ps, hold cells 10.73%, port-register skew 131.6 ps),13.3,0.0,3.1,0,0,3014.3,release-1.2.rst
+2026-12-23-candidate-3,mre_top,6e1337e from candidate-2's databases (SIGNOFF PASS; own checks miss flat FF hold -2.4 ps; hold cells 10.73%; port-register skew 131.6 ps),13.3,0.0,3.1,0,0,3014.3,release-1.2.rst
 2026-12-23-candidate-4,all levels,clean clone of dceeda2 (SIGNOFF PASS at every level with candidate-3's figures and record; own checks miss flat FF hold -2.4 ps; 98.6 minutes),13.3,0.0,3.1,0,0,3014.3,release-1.2.rst
 2026-12-23-flatref-1,mre_top,flat sessions of candidate-4's route-stage top; its ECO; Vt closing and final stage again with 731b706's scripts in a scratch folder (flow's final timing; flat FF hold +6.5 ps),7.2,0.0,4.2,0,0,,release-1.2.rst
 2026-12-23-views-1,mre_slice,view sessions of candidate-4's routed slice without and with the parasitics read (9067 drivers unannotated as written; mean latency 114.5 against 146.2 ps at FF),,,,,,,release-1.2.rst
@@ -103,3 +103,7 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-23-repeat-3,all levels,second clean clone of 731b706 (same stage files up to the top's ECO; the Vt closing kept five swaps against six; the same sign-off figures; every level SIGNOFF PASS),7.8,0.0,4.2,0,0,3017.0,release-1.2.rst
 2026-12-24-repeat-4,mre_top,Vt closing and final stage twice from repeat-3's ECO database with ed46ad0's closing (the same databases both times),7.2,0.0,4.2,,,,release-1.2.rst
 2026-12-24-views-2,all levels,e1f2c55 with the ECO's last repair on placement estimates (in 4f0a28c; built without ed46ad0's Vt-closing order) from candidate-5's route-stage database (every level SIGNOFF PASS; flat passes; own checks miss port-register skew 130.8 ps and top hold cells 10.54%),23.8,0.0,9.9,0,0,3010.3,release-1.2.rst
+2026-12-24-release-4,mre_slice,release 1.2.1: clean clone of 67e7623 (SIGNOFF PASS; also under --release),38.5,0.0,6.7,0,0,1560.0,release-1.2.1.rst
+2026-12-24-release-4,mre_lookup,release 1.2.1: clean clone of 67e7623 (SIGNOFF PASS; also under --release),39.1,0.0,7.2,0,0,1497.0,release-1.2.1.rst
+2026-12-24-release-4,mre_top,release 1.2.1: clean clone of 67e7623 (SIGNOFF PASS; also under --release; own checks miss port-register skew 130.8 ps and top hold cells 10.54%),23.8,0.0,9.9,0,0,3010.3,release-1.2.1.rst
+2026-12-24-repeat-5,all levels,second clean clone of 67e7623 (every stage file of every level the same as release-4's; every level SIGNOFF PASS with the same figures),23.8,0.0,9.9,0,0,3010.3,release-1.2.1.rst

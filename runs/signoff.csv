@@ -32,16 +32,16 @@ mre_slice,wire_length_um,57816.7
 mre_top,bench_first_copy_latency_cycles,12
 mre_top,bench_full_fanout_cycles_per_descriptor,16
 mre_top,bench_single_copy_cycles_per_descriptor,1
-mre_top,cell_area_um2,3016.97
+mre_top,cell_area_um2,3010.32
 mre_top,core_area_um2,44175
 mre_top,die_area_um2,45433
 mre_top,excepted_endpoints,1036
 mre_top,exceptions,18
-mre_top,hold_slack_ns,0.004246
+mre_top,hold_slack_ns,0.009872
 mre_top,max_delays_ns,13.34
 mre_top,period_ns,0.84
-mre_top,power_mw,135.172
-mre_top,setup_slack_ns,0.007803
+mre_top,power_mw,135.157
+mre_top,setup_slack_ns,0.023757
 mre_top,synth_cells,13542
 mre_top,timed_endpoints,23570
-mre_top,wire_length_um,167027
+mre_top,wire_length_um,169783

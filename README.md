@@ -4,27 +4,30 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 ![mre_top floorplan](doc/images/mre_top_floorplan.png)
 
-The floorplan of release 1.1's routed strip (run `2026-12-23-release-2`): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, each drawn from its own routed DEF with its SRAMs in orange and its cells in blue, the hub and broadcast stations in the north band, the copy-bus retiming buffers in the south band, and the H-tree in red. Supply rails and straps are left out. More pictures, each naming its run, are in doc/layout.rst.
+The floorplan of release 1.2.1's routed strip (run `2026-12-24-release-4`, commit 67e7623): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, each drawn from its own routed DEF with its SRAMs in orange and its cells in blue, the hub and broadcast stations in the north band, the copy-bus retiming buffers in the south band, and the H-tree in red. Supply rails and straps are left out. More pictures, each naming its run, are in doc/layout.rst.
 
-**Release 1.2 is commit 731b706, and every level is signed off.** Its release run (`2026-12-23-release-3`) started from a clean clone of that commit with an empty build folder and ran `SIGNOFF_ARGS=--record make -j 2 signoff` (96 minutes), so that the record that sign-off compares with comes from the release run itself, then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. Since release 1.1 (commit 1482e29, run `2026-12-23-release-2`):
+**Release 1.2.1 is commit 67e7623, and every level is signed off.** Its release run (`2026-12-24-release-4`) started from a clean clone of that commit with an empty build folder and ran `SIGNOFF_ARGS=--record make -j 2 signoff` (93 minutes), so that the record that sign-off compares with comes from the release run itself, then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. A second clean clone of the same commit, built beside it (run `2026-12-24-repeat-5`), gave the same files at every stage of every level, the top's GDS included, so the top's setup margin has no spread between builds. Release 1.2.1 is release 1.2 with the two items release 1.2 left open:
+
+- the partitions' timing views, which the top's flow and the top's sign-off read, carry their wire parasitics: release 1.2's were written without them, so a slice's clock-to-output arcs were 36 to 90 ps short at FF (design review DR-44). Each view is still written in a session of its own for each corner, from the functional SDC without its driving cells. The top's ECO runs its last slew repair on placement estimates, since on global routes it stopped with RSZ-0074 once the views were right. The top's sign-off setup at SS rose from +7.8 to +23.8 ps and its hold at FF from +4.2 to +9.9 ps;
+- the top's threshold-voltage closing tries its swaps in the order of the cells' names, not of their memory addresses (DR-45), which had made two clean builds of release 1.2 differ in that stage.
+
+Release 1.2 (commit 731b706, run `2026-12-23-release-3`) brought, since release 1.1 (commit 1482e29, run `2026-12-23-release-2`):
 
 - shift mode is timed on every register: the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which fail on any pin without one (design review DR-41);
 - the partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`);
-- `optimize_mirroring`, the tool stage that gave another placement from run to run, runs in a single-threaded session of its own (DR-42); two clean builds of the release commit then gave the same files up to the top's ECO, and differed in the top's threshold-voltage closing, whose script tried its swaps in an order taken from memory addresses (run `2026-12-23-repeat-3`; the script sorts by name since ed46ad0, and two runs of the closing from one ECO database then agree, run `2026-12-24-repeat-4`; DR-45);
+- `optimize_mirroring`, the tool stage that gave another placement from run to run, runs in a single-threaded session of its own (DR-42);
 - the top repairs the hold of its core inputs against the flat check's port reference as well as its own, which took the flat hold at FF from -2.4 to +6.5 ps (DR-43).
 
 Two of the project's own targets are still missed, and `make signoff` ends with `signoff: not passed: checks` on them:
 
-- port-register skew across the hierarchy: 130.7 ps derated against 100 ps (86.9 ps nominal). The top's port registers run from 407.1 to 466.3 ps at SS, the partitions' from 418.1 to 465.2 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
-- hold cells of the top: 10.81% of its cell area against 10% (7.72% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
+- port-register skew across the hierarchy: 130.8 ps derated against 100 ps (86.6 ps nominal). The top's port registers run from 411.1 to 469.7 ps at SS, the partitions' from 418.3 to 459.4 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
+- hold cells of the top: 10.54% of its cell area against 10% (7.65% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
 
-A weakness found during the release work is not fixed in this release: the partitions' timing views, which the top's flow and the top's sign-off read, were written without their wire parasitics, so a slice's clock-to-output arcs are 36 to 90 ps short at FF (DR-44, run `2026-12-23-views-1`). The flat check, which reads every level's own parasitics and is the bar between the levels, is not affected and passes in both modes at SS and FF. The fix is on main since 4f0a28c, with the top ECO's last slew repair on placement estimates, since on global routes it stopped with RSZ-0074 once the views were right (run `2026-12-23-candidate-5`). That build (run `2026-12-24-views-2`) is SIGNOFF PASS at every level, with top setup +23.8 ps at SS and hold +9.9 ps at FF, 10.54% top hold cells and flat timing passing; its release run from a clean clone, with a second build to compare, is still to be made.
-
-Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1 and 1.2 records, all under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
+Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1, 1.2 and 1.2.1 records, all under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Every figure below is from the release run `2026-12-23-release-3` on commit 731b706 unless the row names another run.
+Every figure below is from the release run `2026-12-24-release-4` on commit 67e7623 unless the row names another run.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
@@ -33,15 +36,15 @@ Every figure below is from the release run `2026-12-23-release-3` on commit 731b
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
 | routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +38.5 ps at SS / +6.7 ps at FF, shift +5,141.5 / +6.7 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
 | routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.1 ps at SS / +7.2 ps at FF, shift +4,758.7 / +8.0 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +7.8 ps at SS / +4.2 ps at FF, shift +484.7 / +4.2 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. A second clean build of the release commit (run `2026-12-23-repeat-3`) equals it up to the ECO and then keeps one threshold-voltage swap fewer, with the same +7.2 ps in the flow's final timing; the cause, an order taken from memory addresses in the closing script, is fixed after the release (ed46ad0, DR-45) | release |
+| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +23.8 ps at SS / +9.9 ps at FF, shift +467.4 / +9.9 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. A second clean build of the release commit (run `2026-12-24-repeat-5`) gave the same files at every stage, so the +23.8 ps has no spread between builds (release 1.1's two builds had read +26.9 and +16.9 ps) | release |
 | outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | release |
 | plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | release |
-| H-tree tap skew at SS | at most 20 ps | 13.4 ps nominal, 44.2 ps derated | own clock-targets check, release |
-| port-register skew across the hierarchy | at most 100 ps | 86.9 ps nominal, 130.7 ps derated: missed | own clock-targets check, release |
-| insertion delay to every clock pin | at most 595 ps | 515.8 ps nominal, 541.6 ps derated | own clock-targets check, release |
-| hold buffers | under 10% of cell area | slice 7.03%, lookup 4.40%, top 10.81% of its own cells (missed); 7.72% over all levels | own design-targets check, release |
-| flat setup and hold at SS and FF | closed in both modes | func +6.6 / +21.2 ps at SS, +210.2 / +6.5 ps at FF; shift +484.7 / +21.2 ps at SS, +675.7 / +6.5 ps at FF; TNS 0; every one of the 16,318 register and macro clock pins has a clock arrival in every mode and corner | own flat-timing check, release |
+| H-tree tap skew at SS | at most 20 ps | 3.6 ps nominal, 34.6 ps derated | own clock-targets check, release |
+| port-register skew across the hierarchy | at most 100 ps | 86.6 ps nominal, 130.8 ps derated: missed | own clock-targets check, release |
+| insertion delay to every clock pin | at most 595 ps | 511.0 ps nominal, 536.6 ps derated | own clock-targets check, release |
+| hold buffers | under 10% of cell area | slice 7.03%, lookup 4.40%, top 10.54% of its own cells (missed); 7.65% over all levels | own design-targets check, release |
+| flat setup and hold at SS and FF | closed in both modes | func +23.5 / +32.0 ps at SS, +213.5 / +2.8 ps at FF; shift +467.4 / +32.0 ps at SS, +668.4 / +2.8 ps at FF; TNS 0; every one of the 16,318 register and macro clock pins has a clock arrival in every mode and corner | own flat-timing check, release |
 | static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.317%, top 1.219% on VDD; summed 1.543% on VDD and 1.324% on VSS | `signoff` of each level, own IR-sum check, release |
 | scan shift through every chain | every chain | 4 + 4 partition chains and 25 flat top chains shift | own scan check, release |
 | four-state reset | no control output unknown after reset | passes | own reset check, release |
