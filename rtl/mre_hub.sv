@@ -2,6 +2,7 @@
 module mre_hub (
   input  logic        fab_clk,
   input  logic        fab_reset,
+  input  logic        core_reset_fab,   // core_rst_n synchronised on fab_clk
   input  logic        core_clk,
   input  logic        core_reset,
   input  logic        port_open,
@@ -48,6 +49,7 @@ module mre_hub (
   mre_hub_fabric u_fabric (
     .fab_clk               (fab_clk),
     .fab_reset             (fab_reset),
+    .core_reset_fab        (core_reset_fab),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),

@@ -60,8 +60,13 @@ module mre_hub_core (
   );
 
   // HANDSHAKE
-  // After reset a request is served only once request_sync has read low.
-  assign start = state == STATE_IDLE && request_sync && armed;
+  // After reset a request is served only once request_sync has read low, and
+  // only while core_up is high. The fabric side can raise a request in the
+  // first cycles of a core reset, before it has seen the reset, and then ends
+  // that transfer with ERROR; core_up is low from the fourth edge of the
+  // reset until 16 cycles after it, long after the fabric side has dropped
+  // such a request.
+  assign start = state == STATE_IDLE && request_sync && armed && core_up;
   assign response = lookup_rsp_valid | station_rsp_valid;
   assign response_merged = ({32{lookup_rsp_valid}} & lookup_rsp_data) | ({32{station_rsp_valid}} & station_rsp_data);
 

@@ -4,6 +4,7 @@ module mre_hub_fabric
 (
   input  logic        fab_clk,
   input  logic        fab_reset,        // mre_reset_sync output, asserts asynchronously
+  input  logic        core_reset_fab,   // core_rst_n through an mre_reset_sync on fab_clk
 
   // AHB-LITE SLAVE
   input  logic        ahb_hsel,
@@ -46,6 +47,10 @@ module mre_hub_fabric
   logic        acknowledge_sync;
   logic        core_busy_sync;
   logic        core_up_sync;
+  logic        core_down;
+  logic        core_down_hold;
+  logic        core_ready;
+  logic        core_up_status;
   logic        capture;
   logic [17:0] capture_addr;
   logic        capture_write;
@@ -101,6 +106,30 @@ module mre_hub_fabric
     .sync_out (core_up_sync)
   );
 
+  // CORE RESET ON THE FABRIC SIDE
+  // core_up falls only at the fourth core_clk edge of a core reset and then
+  // crosses two stages, and a short reset has ended by then. The fabric side
+  // therefore also sees core_rst_n through its own reset synchroniser, which
+  // sets at once. Its assertion is resynchronised by a two-stage mre_sync
+  // before the transfer control reads it, and the core side counts as down
+  // from then until the crossed core_up has read low after the release.
+  // HUB_STATUS reads the reset synchroniser itself, so that a read in the
+  // first cycle after even the shortest reset returns 0: only the read data
+  // register takes it.
+  mre_sync u_core_down_sync (
+    .clk      (fab_clk),
+    .reset    (1'b0),
+    .async_in (core_reset_fab),
+    .sync_out (core_down)
+  );
+
+  always_ff @(posedge fab_clk) begin
+    core_down_hold <= core_down | core_down_hold & core_up_sync;
+  end
+
+  assign core_ready = core_up_sync & ~core_down & ~core_down_hold;
+  assign core_up_status = core_ready & ~core_reset_fab;
+
   // ADDRESS PHASE CAPTURE
   assign capture = ahb_hsel & ahb_hready & ahb_htrans[1];
 
@@ -131,13 +160,13 @@ module mre_hub_fabric
   // The low word of a hash entry stays in the hub until its high word is written.
   assign staging_write = page_hash & ~capture_addr[2] & capture_write;
   assign local_access = hub_register | staging_write;
-  assign core_refused = ~local_access & ~core_up_sync;
+  assign core_refused = ~local_access & ~core_ready;
 
   always_comb begin
     case (offset[3:2])
       2'd0:    hub_read_data = ID_VALUE;
       2'd1:    hub_read_data = {31'd0, parity_invert};
-      default: hub_read_data = {31'd0, core_up_sync};
+      default: hub_read_data = {31'd0, core_up_status};
     endcase
   end
 
@@ -222,7 +251,7 @@ module mre_hub_fabric
         end
 
         STATE_ACCESS: begin
-          if (!core_up_sync) begin
+          if (!core_ready) begin
             request <= 1'b0;
             hresp_reg <= 1'b1;
             pending <= 1'b0;
@@ -259,7 +288,7 @@ module mre_hub_fabric
     if (!fab_reset) begin
       if (state == STATE_IDLE && pending && !decode_error && local_access && !capture_write) begin
         ahb_hrdata <= hub_read_data;
-      end else if (state == STATE_ACCESS && core_up_sync && acknowledge_sync) begin
+      end else if (state == STATE_ACCESS && core_ready && acknowledge_sync) begin
         ahb_hrdata <= response_data;
       end
     end

@@ -77,6 +77,7 @@ module mre_top
 
   logic                 core_sync_reset;
   logic                 fab_reset;
+  logic                 core_reset_fab;
   logic                 partition_reset;
   logic                 top_reset;
   logic                 port_open;
@@ -158,10 +159,19 @@ module mre_top
     .reset_out  (fab_reset)
   );
 
+  // The fabric side sees a core reset from its start, not only through the
+  // core side's core_up flag, which falls later.
+  mre_reset_sync u_core_reset_fab_sync (
+    .clk        (fab_clk),
+    .reset_n_in (core_rst_n),
+    .reset_out  (core_reset_fab)
+  );
+
   // HUB
   mre_hub u_hub (
     .fab_clk               (fab_clk),
     .fab_reset             (fab_reset),
+    .core_reset_fab        (core_reset_fab),
     .core_clk              (core_clk),
     .core_reset            (top_reset),
     .port_open             (port_open),
