@@ -36,6 +36,7 @@ module mre_hub_fabric
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4D52_4531;
+  localparam int DOWN_SETTLE = 2;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -48,7 +49,7 @@ module mre_hub_fabric
   logic        core_busy_sync;
   logic        core_up_sync;
   logic        core_down;
-  logic        core_down_hold;
+  logic [1:0]  down_settle;
   logic        core_ready;
   logic        core_up_status;
   logic        capture;
@@ -110,12 +111,14 @@ module mre_hub_fabric
   // core_up falls only at the fourth core_clk edge of a core reset and then
   // crosses two stages, and a short reset has ended by then. The fabric side
   // therefore also sees core_rst_n through its own reset synchroniser, which
-  // sets at once. Its assertion is resynchronised by a two-stage mre_sync
-  // before the transfer control reads it, and the core side counts as down
-  // from then until the crossed core_up has read low after the release.
+  // sets at once. The transfer control reads it through a two-stage mre_sync
+  // and treats the core side as down for DOWN_SETTLE more cycles after that
+  // releases: the release comes at least four fab_clk edges after the rise
+  // of core_rst_n, and with the settle cycles at least 12.5 ns after the
+  // fall, by when the fall of core_up (10.9 ns at most) has crossed.
   // HUB_STATUS reads the reset synchroniser itself, so that a read in the
-  // first cycle after even the shortest reset returns 0: only the read data
-  // register takes it.
+  // first cycle after even the shortest reset returns 0. Only the read data
+  // register takes it there.
   mre_sync u_core_down_sync (
     .clk      (fab_clk),
     .reset    (1'b0),
@@ -124,10 +127,14 @@ module mre_hub_fabric
   );
 
   always_ff @(posedge fab_clk) begin
-    core_down_hold <= core_down | core_down_hold & core_up_sync;
+    if (core_down) begin
+      down_settle <= 2'(DOWN_SETTLE);
+    end else if (down_settle != 2'd0) begin
+      down_settle <= down_settle - 2'd1;
+    end
   end
 
-  assign core_ready = core_up_sync & ~core_down & ~core_down_hold;
+  assign core_ready = core_up_sync & ~core_down & down_settle == 2'd0;
   assign core_up_status = core_ready & ~core_reset_fab;
 
   // ADDRESS PHASE CAPTURE
