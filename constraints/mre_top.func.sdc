@@ -36,10 +36,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # reset
-# core_rst_n sets the core reset synchroniser at once and is released through its two stages.
-# Its paths to the set pins are bounded to one core period.
+# core_rst_n sets the core reset synchronisers on core_clk and on fab_clk at once, and each releases through its two stages.
+# Its paths to the set pins, and through the fabric side's synchroniser to the HUB_STATUS read data, are bounded to one core period.
 set_max_delay 840 -ignore_clock_latency -from [get_ports core_rst_n]
-# No removal check on core_rst_n, because its release is asynchronous to core_clk and resolved by the synchroniser.
+# No removal check on core_rst_n, because its release is asynchronous to both clocks and resolved by the synchronisers.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # descriptors

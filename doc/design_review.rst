@@ -193,7 +193,7 @@ Findings
    * - DR-36
      - A B-SA write during traffic had no stated outcome: copies built between the low and the high word's writes carry a mix of old and new words.
      - minor
-     - The interface note states it: copies offered after the high word's data phase carry the new B-SA, earlier ones may carry the old, the new or a mix of the two halves.
+     - The interface note states it: a copy of a descriptor taken after the data phase of a write to ``BSA_LOW`` or ``BSA_HIGH`` carries the written half, and a copy of an earlier descriptor may carry the old B-SA, the new one or a mix of the two halves.
      - ``test=update`` (B-SA writes during traffic)
    * - DR-37
      - After the slice's copy port was narrowed, the port-budget script still grouped ``copy_header[*]`` for the slice, so every ``copy_fields`` pin fell in no group and the budgets could not be written.

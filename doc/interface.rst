@@ -178,7 +178,7 @@ Descriptor
    * - [95:48]
      - packet handle, passed unchanged to every copy
 
-Bits [47:0] form the 48-bit lookup key. A descriptor is taken at a rising edge of ``core_clk`` at which ``desc_valid`` and ``desc_ready`` are both high. ``desc_ready`` does not depend on ``desc_valid``.
+Bits [47:0] form the 48-bit lookup key. A descriptor is taken at a rising edge of ``core_clk`` at which ``desc_valid`` and ``desc_ready`` are both high. ``desc_ready`` does not depend on ``desc_valid``, and ``desc_valid`` may fall without a take.
 
 Copy bus
 --------
@@ -270,7 +270,7 @@ Address map
      - [0] ``parity_invert``: table writes store inverted parity (error injection); reset 0 by the fabric reset
    * - 0x00008
      - ``HUB_STATUS``
-     - read only, [0] ``core_up``: the core side is out of reset
+     - read only, [0] ``core_up``: the core side is out of reset and serves transfers (see Resets)
    * - 0x01000
      - ``LOOKUP_STATUS``
      - [0] ``clearing`` (read only), [1] ``hash_parity_error`` (sticky, write 1 to clear; a new error in the same cycle wins), [2] ``drain_done`` (read only)
@@ -378,13 +378,13 @@ Resets
    * - ``core_rst_n`` rises
      - Every table word is cleared to zero with good parity, whatever ``parity_invert`` holds, in the 256 cycles after the core side leaves reset, with ``clearing`` set. Counters, B-SA and status are zero. With the first rising edge of ``core_clk`` after the rise counted as edge 1, the core side leaves reset at edge 7 (two synchroniser stages and five pipeline registers), the clear takes edges 8 to 263, and ``desc_ready`` is first high at edge 264, the first edge at which a descriptor can be taken. An access to the hash table or a lookup register that is waiting when the clear ends holds ``desc_ready`` low while it is served.
    * - core reset and AHB
-     - A transfer that needs the core side while ``core_up`` is low, or that is in progress when the core reset starts, ends with ERROR. ``core_up`` stays low for 16 ``core_clk`` cycles after the core side leaves reset, so a transfer in the first fabric cycle after ``core_rst_n`` rises ends with ERROR. A transfer whose acknowledge had already left the core side when the reset started may end with OKAY, with the result of an access completed before the reset. Transfers to the hub registers are served. A transfer in the clear waits for it.
+     - A transfer that needs the core side ends with ERROR when its address phase is at the first ``fab_clk`` edge after ``core_rst_n`` falls or later, until the core side is up again. A transfer in progress when ``core_rst_n`` falls may still end with OKAY at the first, second or third ``fab_clk`` edge after the fall, with the result of an access that the core side completed as the reset began, and a word that it wrote is cleared with the tables. If it has not ended by the third edge, it ends with ERROR. ``HUB_STATUS.core_up`` reads 0 in a read whose address phase is at the first ``fab_clk`` edge after the fall or later. The core side sets ``core_up`` at edge 24, 16 cycles after it leaves reset. A ``HUB_STATUS`` read reads it as 1, and a transfer that needs the core side is no longer refused, when the address phase is at the second ``fab_clk`` edge after edge 24 or later. Transfers to the hub registers are served throughout. A transfer in the clear waits for it.
    * - ``fab_rst_n`` low
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core side, its tables and its traffic are untouched. ``CONTROL`` and the hash staging register are cleared.
    * - ``fab_rst_n`` rises
      - A transfer whose address phase falls in the cycles after the release, while the synchronised fabric reset is still asserted, is captured and served once the reset ends, with ``ahb_hreadyout`` low meanwhile. The synchroniser releases the fabric side at the second rising edge of ``fab_clk`` after the rise. A transfer served by the fabric side alone whose address phase is sampled at the first edge therefore has exactly two wait states, and one sampled at the second edge or later has one. A write cut by a fabric reset may or may not have been applied. No result of it is returned to a later transfer.
 
-The edge counts above take each reset to rise at least the recovery time of its synchroniser before the first edge. A rise closer to that edge can make every count one edge longer.
+The edge counts above take each reset to fall and rise at least the setup and recovery time of its synchronisers before the first edge counted, and ``core_up`` to rise at least the setup time of a register before the first ``fab_clk`` edge after edge 24. A change closer to an edge can make the count one edge longer.
 
 Requests that meet
 ------------------
@@ -400,9 +400,9 @@ Requests that meet
    * - hash entry write and descriptors
      - a descriptor taken after the write's data phase ends sees the new entry, one taken before its address phase the old one, one in between either
    * - bitmap or rewrite write and descriptors
-     - a descriptor taken after the write's data phase ends sees the new word; a descriptor whose job is queued in the engine may see either. After a drain that was started after the write and has completed, no job that saw the old word remains
+     - a descriptor taken after the write's data phase ends sees the new word; a descriptor whose job is queued in the engine may see either. After a drain that was started after the write and has completed, no job remains that has still to read the old word; copies already built from it may still be offered
    * - B-SA write and copies
-     - a copy offered after the data phase of the write to ``BSA_HIGH`` ends carries the new B-SA; an earlier copy may carry the old one, the new one or a mix of the two halves
+     - a copy of a descriptor taken after the data phase of a write to ``BSA_LOW`` or ``BSA_HIGH`` ends carries the written half; a copy of an earlier descriptor may carry the old B-SA, the new one or a mix of the two halves
    * - bitmap read or rewrite read and traffic
      - returns the stored word; the traffic is not stalled for longer than one cycle per access
    * - counter read and traffic
@@ -414,7 +414,7 @@ Requests that meet
    * - ``DRAIN`` write and a full job buffer
      - the write ends at once; the marker waits in the lookup for room
    * - ``parity_invert`` and a write in progress
-     - the write takes the value at its own address phase
+     - the write takes the value at its own address phase, set by every ``CONTROL`` write whose data phase has ended by then
 
 Software must invalidate a group's hash entry, start a drain and wait for ``drain_done`` before it gives the group index to another group.
 

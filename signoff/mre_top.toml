@@ -55,7 +55,7 @@ reason = "scan chains are stitched after placement; the RTL declares the ports a
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-reason = "outside pins, each into its own mre_reset_sync, which sets at once and releases through two stages"
+reason = "outside pins into mre_reset_sync synchronisers, which set at once and release through two stages: fab_rst_n on fab_clk, core_rst_n on core_clk and again on fab_clk"
 
 [[crossing]]
 scheme = "synchroniser"
