@@ -295,6 +295,7 @@ OP_LATENCY = 15
 OP_FAB_CYCLES = 16
 OP_CLEAR_WAIT = 17
 OP_BLOCK_WAIT = 18
+OP_CORE_PULSE = 19
 
 F_ERROR = 1 << 0          # transfer must end with ERROR
 F_MARK = 1 << 1           # the table update that the either-outcome descriptors refer to
@@ -306,6 +307,7 @@ F_SIZE = 1 << 6           # hsize in bits [10:8]
 F_HOLD_LOW = 1 << 11      # core reset stays low until OP_CORE_RELEASE
 F_BUS_COUNT = 1 << 12     # also equal to the bench's own count of copies on the slice's bus
 F_SAME_COUNT = 1 << 13    # as many descriptors taken before the stop as at the first such wait
+F_AFTER_RISE = 1 << 14    # OP_CORE_PULSE places its first transfer after the rise, not the fall
 
 READY_ON = 0
 READY_STALL = 1
@@ -1207,10 +1209,75 @@ def case_core_reset():
     case.send([tables.descriptor(g) for g in groups[:3]])
     case.idle_wait()
     case.read_counters()
+
+    # short pulses against core-side writes and HUB_STATUS reads
+    for i in range(120):
+        short_pulse_write(case, i)
+        if i % 3 == 2:
+            short_pulse_status(case, i // 3)
+
     groups = load()
     case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(40)])
     finish(case)
     return case
+
+
+PULSE_KINDS = ["bitmap", "rewrite", "bsa", "hash", "drain"]
+
+
+def short_pulse_write(case, i, count=120):
+    """Core-side write with its address phase 0.05 to 4 ns after the fall of a pulse shorter than a core cycle."""
+    rng = case.rng
+    kind = PULSE_KINDS[i % len(PULSE_KINDS)]
+    target = 50 + ((i * 37) % count) * 3950 // count
+    phase = 30 + (i * 53) % 201
+    width = (150, 400)[(i // len(PULSE_KINDS)) % 2]
+    n = i % SLICES
+    if kind == "bitmap":
+        words = [bitmap_addr(n, rng.randrange(GROUPS))]
+        data = rng.getrandbits(32) | 1
+    elif kind == "rewrite":
+        words = [rewrite_addr(n, rng.randrange(PORTS), rng.randrange(16))]
+        data = random_rewrite(case) | 1
+    elif kind == "bsa":
+        words = [slice_base(n) + BSA_LOW_OFFSET]
+        data = rng.getrandbits(32) | 1
+    elif kind == "hash":
+        way = i % WAYS
+        bucket = rng.randrange(BUCKETS)
+        entry = rng.getrandbits(58) | (1 << 58)
+        words = [hash_addr(way, bucket, 0), hash_addr(way, bucket, 1)]
+        case.write(words[0], entry & MASK32)
+        data = entry >> 32
+    else:
+        words = [ADDR_DRAIN, ADDR_LOOKUP_STATUS]
+        data = rng.getrandbits(32)
+    case.read(ADDR_HUB_STATUS)
+    case.op(OP_CORE_PULSE, n=1, a=width, b=phase, c=target)
+    case.op(OP_WRITE, F_ERROR, a=words[-1] if kind == "hash" else words[0], b=data)
+    case.model.core_reset()
+    case.clear_wait()
+    if kind == "drain":
+        case.cycles(64)
+    for addr in words:
+        case.read(addr, wait=False)
+    case.sync()
+
+
+def short_pulse_status(case, k, reads=8):
+    """HUB_STATUS read at the first fab_clk edge after the rise of a pulse of 0.1 to 4 ns, then back to back."""
+    width = 100 * (k + 1)
+    target = 50 + (k * 613) % 2350
+    phase = 30 + (k * 53) % 201
+    # keep the rise off the core_clk edges, so that the edge counts after it are exact
+    while not 30 <= (phase + width) % 840 <= 740:
+        phase = 30 + (phase - 30 + 10) % 201
+    case.read(ADDR_HUB_STATUS)
+    case.op(OP_CORE_PULSE, F_AFTER_RISE, n=reads, a=width, b=phase, c=target)
+    for _ in range(reads):
+        case.op(OP_READ, F_PIPELINED, a=ADDR_HUB_STATUS, b=0, c=0)
+    case.model.core_reset()
+    case.clear_wait()
 
 
 def case_parity():

@@ -27,6 +27,7 @@ module mre_tb;
   localparam logic [7:0] OP_FAB_CYCLES = 8'd16;
   localparam logic [7:0] OP_CLEAR_WAIT = 8'd17;
   localparam logic [7:0] OP_BLOCK_WAIT = 8'd18;
+  localparam logic [7:0] OP_CORE_PULSE = 8'd19;
 
   localparam int F_ERROR = 0;
   localparam int F_MARK = 1;
@@ -38,6 +39,7 @@ module mre_tb;
   localparam int F_HOLD_LOW = 11;
   localparam int F_BUS_COUNT = 12;
   localparam int F_SAME_COUNT = 13;
+  localparam int F_AFTER_RISE = 14;
 
   localparam int READY_ON = 0;
   localparam int READY_STALL = 1;
@@ -52,9 +54,12 @@ module mre_tb;
   localparam int GATE_EDGE = 4;        // first core_clk edge after a core_rst_n fall with no transfer
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_EDGE = 264;     // core_clk edge after a core_rst_n rise at which desc_ready is first high
+  localparam int UP_EDGE = 23;         // first core_clk edge after a core_rst_n rise at which core_up may be high
   localparam int HUB_WAITS = 1;        // wait states of a transfer that the fabric side serves alone
   localparam int RELEASE_WAITS = 2;    // the same, address phase at the first fab_clk edge after fab_rst_n rises
   localparam int DRAIN_SLACK = 16;     // copies per bus that may still follow a reported drain marker
+  localparam real FAB_PERIOD = 2.5;
+  localparam real PULSE_SLACK = 0.025; // ns that a swept address phase may lie past its target
 
   logic [127:0] op_mem [MAX_OPS];
   logic [383:0] desc_mem [MAX_DESCS];
@@ -75,7 +80,7 @@ module mre_tb;
 
   initial begin
     #0.37;
-    forever #1.25 fab_clk = ~fab_clk;
+    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
   end
 
   // DUT
@@ -166,10 +171,11 @@ module mre_tb;
 
   // ERRORS
   int errors = 0;
+  string pulse_text = "";
 
   task automatic fail(input string text);
     errors++;
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+    $display("BENCH FAIL at %0.3f ns: %s%s", $realtime, text, pulse_text);
     if (errors >= 10) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
@@ -254,6 +260,9 @@ module mre_tb;
   bit startup = 1;  // outputs are not judged before the start-up reset has closed the gates
   int edges_since_fall = -4;  // the start-up reset has no falling edge
   int released_edges = -1;
+  bit core_down = 1;  // HUB_STATUS must read core_up 0 for an address phase while this is set
+  bit core_up_read = 0;
+  int fall_count = 0;
 
   realtime mark_addr_time = -1.0;
   realtime mark_end_time = -1.0;
@@ -284,6 +293,9 @@ module mre_tb;
     rst_window = 1;
     edges_since_fall = 0;
     released_edges = -1;
+    core_down = 1;
+    core_up_read = 0;
+    fall_count++;
   end
 
   // SCOREBOARD
@@ -446,6 +458,8 @@ module mre_tb;
         released_edges++;
       else
         released_edges = -1;
+      if (released_edges + 1 == UP_EDGE)
+        core_down = 0;
       if (edges_since_fall == GATE_EDGE)
         flush_buses();
     end
@@ -572,6 +586,21 @@ module mre_tb;
   longint longest_transfer = 0;
   logic [31:0] last_rdata;
   bit last_error;
+  realtime fab_edge_time = 0.0;
+  bit dp_core_down = 0;
+  int dp_falls = 0;
+
+  // swept core_rst_n pulses
+  int pulse_first = -1;      // queue index of the transfer placed against the pulse
+  bit pulse_after_rise = 0;
+  realtime pulse_target = 0.0;
+  realtime pulse_fall = 0.0;
+  realtime pulse_rise = 0.0;
+  int pulse_count [2] = '{0, 0};  // by transfer placement: after the fall, after the rise
+  realtime pulse_min_offset [2] = '{1.0e9, 1.0e9};
+  realtime pulse_max_offset [2] = '{-1.0e9, -1.0e9};
+  int pulse_error_count [2] = '{0, 0};
+  bit dp_pulse = 0;
 
   assign ahb_hready = data_sel ? ahb_hreadyout : 1'b1;
 
@@ -685,11 +714,23 @@ module mre_tb;
       check_bus_count(q_addr[slot], data, what);
     if (q_op[slot] != OP_WRITE && !error)
       check_drain(q_addr[slot], data, what);
+    if (q_op[slot] == OP_READ && q_addr[slot][17:0] == 18'h00008 && !error) begin
+      if (dp_core_down && data[0])
+        fail($sformatf("%s returned core_up 1 with its address phase before core_clk edge %0d after the core_rst_n rise",
+                       what, UP_EDGE));
+      if (core_up_read && !data[0])
+        fail($sformatf("%s returned core_up 0 after it had read 1 with no core reset between", what));
+      if (data[0] && !dp_core_down && dp_falls == fall_count)
+        core_up_read = 1;
+    end
+    if (dp_pulse && error)
+      pulse_error_count[pulse_after_rise]++;
     done_count++;
   endtask
 
   always @(posedge fab_clk) begin
     fcyc++;
+    fab_edge_time = $realtime;
     if (!fab_rst_n) begin
       fab_reset_edges++;
       if (fab_reset_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
@@ -719,6 +760,11 @@ module mre_tb;
           dp_slot = ap_slot;
           dp_start = fcyc;
           dp_after_release = release_edge;
+          dp_core_down = core_down;
+          dp_falls = fall_count;
+          dp_pulse = q_head == pulse_first;
+          if (dp_pulse)
+            check_pulse_phase();
           q_head++;
           transfer_count++;
           ahb_hwdata <= q_b[ap_slot];
@@ -779,6 +825,73 @@ module mre_tb;
     paused = 0;
     if (!ap_valid)
       present_next();
+  endtask
+
+  // CORE RESET PULSES
+  function automatic realtime next_fab_edge(input realtime at);
+    return fab_edge_time + FAB_PERIOD * $ceil((at - fab_edge_time) / FAB_PERIOD - 1.0e-6);
+  endfunction
+
+  task automatic check_pulse_phase();
+    realtime offset;
+    offset = $realtime - (pulse_after_rise ? pulse_rise : pulse_fall);
+    if (offset < pulse_min_offset[pulse_after_rise])
+      pulse_min_offset[pulse_after_rise] = offset;
+    if (offset > pulse_max_offset[pulse_after_rise])
+      pulse_max_offset[pulse_after_rise] = offset;
+    if (offset < pulse_target - 0.001 || offset > pulse_target + PULSE_SLACK + 0.001)
+      fail($sformatf("address phase %0.3f ns after the core_rst_n %s, placed for %0.3f ns",
+                     offset, pulse_after_rise ? "rise" : "fall", pulse_target));
+  endtask
+
+  // The fall lies phase_ps after a core_clk edge, and the first queued transfer has its address phase
+  // target_ps after the fall, or after the rise. The clocks drift 20 ps a core cycle against each
+  // other, so the pulse waits for the core_clk edge that gives that fab_clk phase.
+  task automatic core_pulse(input int width_ps, input int phase_ps, input int target_ps, input bit after_rise);
+    realtime width;
+    realtime fall;
+    realtime rise;
+    realtime address_edge;
+    realtime present;
+    int tries;
+    width = real'(width_ps) / 1000.0;
+    pulse_target = real'(target_ps) / 1000.0;
+    pulse_after_rise = after_rise;
+    tries = 0;
+    forever begin
+      @(posedge core_clk);
+      fall = $realtime + 3 * core_period + real'(phase_ps) / 1000.0;
+      rise = fall + width;
+      address_edge = next_fab_edge((after_rise ? rise : fall) + pulse_target);
+      if (address_edge - (after_rise ? rise : fall) - pulse_target < PULSE_SLACK)
+        break;
+      tries++;
+      if (tries > 1000) begin
+        fail($sformatf("no core_clk edge gives a fab_clk edge %0d ps after the core_rst_n %s",
+                       target_ps, after_rise ? "rise" : "fall"));
+        release_bus();
+        return;
+      end
+    end
+    present = after_rise ? rise : address_edge - FAB_PERIOD + 0.3;
+    pulse_count[after_rise]++;
+    pulse_first = q_head;
+    pulse_text = $sformatf("; last core_rst_n pulse %0d ps wide, falling %0d ps after a core_clk edge, first transfer %0d ps after the %s",
+                           width_ps, phase_ps, target_ps, after_rise ? "rise" : "fall");
+    fork
+      begin
+        #(fall - $realtime);
+        core_rst_n = 1'b0;
+        pulse_fall = $realtime;
+        #(width);
+        core_rst_n = 1'b1;
+        pulse_rise = $realtime;
+      end
+      begin
+        #(present - $realtime);
+        release_bus();
+      end
+    join
   endtask
 
   // WAITS
@@ -984,6 +1097,13 @@ module mre_tb;
             core_rst_n = 1'b1;
           end
         end
+        OP_CORE_PULSE: begin
+          paused = 1;
+          ahb_sync();
+          queue_following(int'(count_arg));
+          core_pulse(int'(a), int'(b), int'(c), flags[F_AFTER_RISE]);
+          ahb_sync();
+        end
         OP_CORE_RELEASE: begin
           paused = 1;
           queue_following(int'(count_arg));
@@ -1056,6 +1176,12 @@ module mre_tb;
       $display("%0d descriptors taken, %0d copies checked, %0d AHB transfers, %0d core_clk cycles",
                taken_count, copies_seen, done_count, cyc);
       $display("longest bounded transfer %0d fab_clk cycles, %0d cut by a fabric reset", longest_transfer, cut_count);
+      if (pulse_count[0] > 0)
+        $display("%0d core_rst_n pulses with a transfer %0.3f to %0.3f ns after the fall, %0d of them ended ERROR",
+                 pulse_count[0], pulse_min_offset[0], pulse_max_offset[0], pulse_error_count[0]);
+      if (pulse_count[1] > 0)
+        $display("%0d core_rst_n pulses with a transfer %0.3f to %0.3f ns after the rise, %0d of them ended ERROR",
+                 pulse_count[1], pulse_min_offset[1], pulse_max_offset[1], pulse_error_count[1]);
       if (outcome_count[1] + outcome_count[2] + outcome_count[3] > 0)
         $display("update window outcomes per bus: old %0d, new %0d, either %0d",
                  outcome_count[1], outcome_count[2], outcome_count[3]);
