@@ -57,6 +57,7 @@ module mre_hub_fabric
   logic        capture_write;
   logic        capture_size_ok;
   logic        pending;
+  logic        looked;           // a core-side transfer has had its first look at core_ready
   logic        reset_capture;
   logic        hreadyout_reg;
   logic        hresp_reg;
@@ -217,6 +218,10 @@ module mre_hub_fabric
   // In reset the pending flag keeps sampling the bus. A transfer taken in
   // the cycles after fab_rst_n rises is held with hreadyout low and served
   // once the synchronised reset ends.
+  // A core-side transfer is refused whenever core_ready is low, but raises
+  // its request only at its second look. core_ready at the first look comes
+  // from samples taken before the address phase, and misses a core reset
+  // that fell while fab_clk was stopped.
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       pending <= capture | pending & reset_capture;
@@ -226,6 +231,7 @@ module mre_hub_fabric
       hreadyout_reg <= ~(capture | pending & reset_capture);
       hresp_reg <= 1'b0;
       request <= 1'b0;
+      looked <= 1'b0;
       parity_invert <= 1'b0;
       staging <= '0;
       state <= STATE_IDLE;
@@ -238,6 +244,7 @@ module mre_hub_fabric
             hresp_reg <= 1'b0;
             hreadyout_reg <= ~capture;
             pending <= capture;
+            looked <= 1'b0;
           end else if (decode_error | core_refused) begin
             hresp_reg <= 1'b1;
             pending <= 1'b0;
@@ -251,6 +258,8 @@ module mre_hub_fabric
             end
             hreadyout_reg <= 1'b1;
             pending <= 1'b0;
+          end else if (!looked) begin
+            looked <= 1'b1;
           end else if (link_free) begin
             request <= 1'b1;
             state <= STATE_ACCESS;
@@ -281,7 +290,7 @@ module mre_hub_fabric
 
   // HELD REQUEST DATA
   always_ff @(posedge fab_clk) begin
-    if (state == STATE_IDLE && pending && !decode_error && !core_refused && !local_access && link_free) begin
+    if (state == STATE_IDLE && pending && !decode_error && !core_refused && !local_access && looked && link_free) begin
       request_write <= capture_write;
       request_target <= target;
       request_addr <= target_addr;
