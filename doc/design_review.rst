@@ -1,7 +1,7 @@
 Matelica-MRE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Five findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-45). Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-45 in the constraints and the flow (DR-44 and DR-45 in release 1.2.1), and each names the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan against the requirements found five more cases (DR-12 to DR-16). The plan changed to fix them, so it was reviewed again under the same rules, by a reviewer given only the requirements and the changed plan, who found thirteen more (DR-17 to DR-29). The floorplan changed once the partitions had been placed and routed, and a further review of the changed plan found seven more (DR-30 to DR-36). Narrowing the slice's copy port after RTL freeze changed a partition interface, and a reviewer given only the requirements, the plan and the change found four more (DR-37 to DR-40). It also compared the old and the new copy path in simulation, cycle by cycle, over 101,721 copies under four back-pressure patterns, with no difference at the top's copy ports. Five findings came from the project's own checks and probes after release 1.1 (DR-41 to DR-45). A probe at the top's ports after release 1.2.1 found DR-46 in the hub's core-reset crossing. Its fix changed the plan's reset scheme, and a reviewer given only the requirements, the plan and the change found six more (DR-47 to DR-52), of which DR-47 needed a second change to the hub. Rows whose fix is not yet built say so. Each finding up to DR-40 has been fixed in the specification, DR-41 to DR-45 in the constraints and the flow (DR-44 and DR-45 in release 1.2.1), DR-46 to DR-52 in the RTL and the documents, and each names the test or run that covers it. Bench runs are named by their plusargs.
 
 Findings
 --------
@@ -240,6 +240,41 @@ Findings
      - moderate
      - The closing sorts the cells by name (ed46ad0, in release 1.2.1).
      - ``2026-12-23-release-3`` against ``2026-12-23-repeat-3`` (scripts/compare_builds.py: first stage that differs 6_final.odb); ``2026-12-24-repeat-4`` (the close and final stages twice from one ECO database with the fix: the same databases, six swaps each); ``2026-12-24-release-4`` against ``2026-12-24-repeat-5`` (two clean builds of 67e7623: every stage file the same, GDS included; their closing kept no swap, so this pair shows the whole build repeating and repeat-4 the fixed order)
+   * - DR-46
+     - A core_rst_n pulse shorter than a core cycle, with a core-side write whose address phase is 1.9 to 3.8 ns after the fall: the fabric side still read the crossed ``core_up`` as 1 and raised the request, the core side (out of its own reset and armed) started it, and the lookup held it through the clear and applied it after edge 263, although the transfer had ended with ERROR. A refused ``DRAIN`` set ``drain_done``, and ``desc_ready`` rose at edge 265 or 266. After a pulse of up to about four core cycles, ``HUB_STATUS.core_up`` read 1 in the first fabric cycles after the rise.
+     - serious
+     - The core side starts a request only while its own ``core_up`` is high. ``core_rst_n`` also has a reset synchroniser on ``fab_clk``, which the transfer control reads through two more registers and ``HUB_STATUS`` reads directly (specification, section Resets).
+     - ``test=core_reset`` (120 pulses against core-side writes, 40 against ``HUB_STATUS`` reads; fails on 02e67e4 with 48 refused writes stored and 39 stale reads)
+   * - DR-47
+     - ``fab_clk`` stopped with the bus idle, which the integration notes allow, and a core reset during the stop. A core-side write with its address phase at the first ``fab_clk`` edge after the restart was refused a cycle after its request had gone out, while the core side, up again, started it and stored the word. With the restart 15 ns after the rise the word was applied after the clear.
+     - serious
+     - A core-side transfer raises its request only at its second look at the control's view of the core side, and is refused at either look when that view is down, so the view includes a sample taken at or after the address phase (ae2a492). Core-side transfers take one ``fab_clk`` cycle more.
+     - ``test=core_reset`` (``fab_clk`` stops over a core reset; see tests/README.rst)
+   * - DR-48
+     - With two synchronisers on ``core_rst_n``, a pulse near the set pins' minimum pulse width can set one and not the other. With only the fabric side set, writes in the first fabric cycle end with ERROR while the core side completes them. With only the core side set, ``HUB_STATUS`` reads the stale 1 again. The documents still said that a pulse of any width that resets "the synchroniser" has the full effect.
+     - minor
+     - The integration notes give the shortest pulse (100 ps at the pin, against the set pins' minimum pulse width at SS) and the specification and interface note refer to it.
+     - none in the bench, which has no delays; the set pins' slew in the routed top is given in the run record of the change
+   * - DR-49
+     - The two settle cycles cover the fall of ``core_up`` and its crossing only while ``core_clk`` is at least about 800 MHz. With ``core_clk`` at 3 ns and a 0.1 ns pulse, ``HUB_STATUS`` read 1 while the core side was in reset. The write path stayed safe through the core side's own ``core_up`` gate.
+     - minor
+     - The integration notes require ``core_clk`` to run at no less than 800 MHz from the fall of ``core_rst_n`` until ``core_up`` is set again.
+     - none: the bench runs ``core_clk`` at its rated 1.19 GHz only
+   * - DR-50
+     - The integration notes said each reset is synchronised once in the hub, against the specification's two synchronisers on ``core_rst_n``.
+     - minor
+     - The integration notes name the three synchronisers.
+     - documents only
+   * - DR-51
+     - The interface note's list of ERROR cases said a transfer that a core reset cuts ends with ERROR, while its Resets table allows OKAY up to the third ``fab_clk`` edge after the fall and refuses transfers until after ``core_up`` is set again.
+     - minor
+     - The list refers to the Resets table.
+     - documents only; the table's edges are checked by ``test=core_reset``
+   * - DR-52
+     - The interface note put the setting of ``core_up`` at edge 24, "16 cycles after it leaves reset" at edge 7, which is 17.
+     - minor
+     - The count runs from edge 8, the first edge after the core side leaves reset, in the interface note and the specification.
+     - ``test=core_reset`` (a ``HUB_STATUS`` read before edge 23 after the rise must read 0)
 
 Checked and found sound
 -----------------------
@@ -247,3 +282,5 @@ Checked and found sound
 The reviewers found these parts of the plan sound: the first-copy latency of 12 cycles, the 9-cycle credit loop against 12 queue entries, the full fan-out walk at 16 cycles with one bitmap fetched ahead, the table index widths, the macro outlines and areas, the partition and strip outlines at 54% and 52%, the lookup's macro row within its width, the edge pin counts, the SRAM and hash stage timing, and the port budgets.
 
 The review of the changed plan also found these sound: the first-copy latency with a slice access and a pause added (14 cycles), the credit loop against the queue, one descriptor a cycle for single-member groups, the 64-cycle bound for every transfer but ``DRAIN`` (now fixed), the insertion budget of 565 x 1.05 = 593 ps, the hold cost of about 50 ps on inter-level paths, the SRAM stage timing, the reset gate closing before any partition is reset, the address map, the job bus fields and the parity outcomes.
+
+The review of the changed reset scheme found these sound, in a zero-delay simulation of the top's RTL of its own: core resets of 0.1, 0.5, 4, 30 and 1,000 ns at four phases against ``core_clk`` and three against ``fab_clk``, each against a bitmap write, a hash high-word write and a ``HUB_STATUS`` read with its address phase from eight ``fab_clk`` edges before the fall to 30 after it (7,920 cases: OKAY only up to the third edge after the fall, with the word then cleared, ERROR without a trace from the first edge on, ``core_up`` read as 0 from the first edge after the fall and as 1 from the second edge after core edge 24), two core resets close together (1,560 cases), a fabric reset next to a core reset, and power-up with the two releases in either order. The same runs on the hub as changed for DR-47 gave the same outcomes, and 99 cases of ``fab_clk`` stopped over a core reset showed no fault. Timing windows, gate-level simulation and the static timing of the new paths were not part of that review.

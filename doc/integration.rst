@@ -127,10 +127,12 @@ The block has one supply, VDD and VSS at 0.7 V, with no power domains and no swi
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each is synchronised once in the hub. They are independent: a fabric reset leaves the core side, its tables and its traffic untouched, and a core reset ends any AHB transfer that needs the core side with ERROR. Their effect at the ports is specified in the Matelica-MRE interface note, section Resets.
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. The hub synchronises ``fab_rst_n`` on ``fab_clk``, and ``core_rst_n`` on both clocks. They are independent: a fabric reset leaves the core side, its tables and its traffic untouched, and a core reset ends any AHB transfer that needs the core side with ERROR. Their effect at the ports is specified in the Matelica-MRE interface note, section Resets.
 
 - ``core_clk`` must run while ``core_rst_n`` is released, and ``fab_clk`` while ``fab_rst_n`` is released, because each release passes a two-stage synchroniser, and the core reset then a register pipeline of equal depth to every partition.
 - ``fab_clk`` may stop while ``fab_rst_n`` is low or no AHB transfer is in progress. The core side and its traffic do not depend on it. A core reset during the stop is seen by the fabric side when ``fab_clk`` runs again, so transfers that need the core side and have their address phase at the first five ``fab_clk`` edges after the restart end with ERROR.
+- ``core_rst_n`` must stay low for at least 100 ps at its pin, so that it sets both of its synchronisers. Their set pins need at most 81 ps at SS with an input slew up to 80 ps, the largest allowed on any net. A shorter pulse may set only one of them.
+- ``core_clk`` must run, no slower than 800 MHz, from the fall of ``core_rst_n`` until ``core_up`` is set again. The fabric side holds the core side down for two ``fab_clk`` cycles after its own synchroniser has released, and that covers the fall of ``core_up`` and its crossing only if the fall comes within four ``core_clk`` cycles, 5 ns at most.
 - No order between the two releases is needed. Releasing ``fab_rst_n`` first lets software poll ``HUB_STATUS.core_up`` as soon as ``core_rst_n`` rises.
 - After a core reset the hardware clears every table, and ``desc_ready`` stays low until the clear has ended. Software loads the tables again once ``core_up`` is set and ``LOOKUP_STATUS.clearing`` is low.
 
