@@ -378,7 +378,7 @@ Resets
    * - ``core_rst_n`` rises
      - Every table word is cleared to zero with good parity, whatever ``parity_invert`` holds, in the 256 cycles after the core side leaves reset, with ``clearing`` set. Counters, B-SA and status are zero. With the first rising edge of ``core_clk`` after the rise counted as edge 1, the core side leaves reset at edge 7 (two synchroniser stages and five pipeline registers), the clear takes edges 8 to 263, and ``desc_ready`` is first high at edge 264, the first edge at which a descriptor can be taken. An access to the hash table or a lookup register that is waiting when the clear ends holds ``desc_ready`` low while it is served.
    * - core reset and AHB
-     - A transfer that needs the core side ends with ERROR when its address phase is at the first ``fab_clk`` edge after ``core_rst_n`` falls or later, until the core side is up again. A transfer in progress when ``core_rst_n`` falls may still end with OKAY at the first, second or third ``fab_clk`` edge after the fall, with the result of an access that the core side completed as the reset began, and a word that it wrote is cleared with the tables. If it has not ended by the third edge, it ends with ERROR. ``HUB_STATUS.core_up`` reads 0 in a read whose address phase is at the first ``fab_clk`` edge after the fall or later. The core side sets ``core_up`` at edge 24, 16 cycles after edge 8, the first edge after it leaves reset. A ``HUB_STATUS`` read reads it as 1, and a transfer that needs the core side is no longer refused, when the address phase is at the second ``fab_clk`` edge after edge 24 or later. Transfers to the hub registers are served throughout. A transfer in the clear waits for it.
+     - A transfer that needs the core side ends with ERROR when its address phase is at the first ``fab_clk`` edge after ``core_rst_n`` falls or later, until the core side is up again. A transfer in progress when ``core_rst_n`` falls may still end with OKAY at the first, second or third ``fab_clk`` edge after the fall, with the result of an access that the core side completed as the reset began, and a word that it wrote is cleared with the tables. If it has not ended by the third edge, it ends with ERROR. ``HUB_STATUS.core_up`` reads 0 in a read whose address phase is at the first ``fab_clk`` edge after the fall or later. The core side sets ``core_up`` at edge 24, 16 cycles after edge 8, the first edge after it leaves reset. A ``HUB_STATUS`` read reads it as 1, and a transfer that needs the core side is no longer refused, when the address phase is at the second ``fab_clk`` edge after edge 24 or later. If ``fab_clk`` was stopped during the reset, the fabric side sees the reset only when the clock runs again, and ``core_up`` reads 0 and such transfers are refused for address phases at the first five ``fab_clk`` edges after the restart, whatever the count from edge 24 gives. Transfers to the hub registers are served throughout. A transfer in the clear waits for it.
    * - ``fab_rst_n`` low
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The core side, its tables and its traffic are untouched. ``CONTROL`` and the hash staging register are cleared.
    * - ``fab_rst_n`` rises

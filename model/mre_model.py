@@ -102,13 +102,13 @@ class Model:
     def __init__(self):
         self.core_reset()
         self.parity_invert = 0
+        self.staging = 0
 
     def core_reset(self):
         self.hash = [[0] * BUCKETS for _ in range(WAYS)]
         self.bitmap = [[0] * GROUPS for _ in range(SLICES)]      # 17 bits: parity in [16]
         self.rewrite = [[0] * 256 for _ in range(SLICES)]
         self.bsa = [0] * SLICES
-        self.staging = 0
         self.sticky_parity = 0
         self.drain_done = 0
         self.counters = {}
@@ -296,6 +296,7 @@ OP_FAB_CYCLES = 16
 OP_CLEAR_WAIT = 17
 OP_BLOCK_WAIT = 18
 OP_CORE_PULSE = 19
+OP_FAB_STOP = 20
 
 F_ERROR = 1 << 0          # transfer must end with ERROR
 F_MARK = 1 << 1           # the table update that the either-outcome descriptors refer to
@@ -308,6 +309,7 @@ F_HOLD_LOW = 1 << 11      # core reset stays low until OP_CORE_RELEASE
 F_BUS_COUNT = 1 << 12     # also equal to the bench's own count of copies on the slice's bus
 F_SAME_COUNT = 1 << 13    # as many descriptors taken before the stop as at the first such wait
 F_AFTER_RISE = 1 << 14    # OP_CORE_PULSE places its first transfer after the rise, not the fall
+F_UP_RULE = 1 << 15       # HUB_STATUS read judged by its fab_clk edge after a restart and after core_clk edge 24
 
 READY_ON = 0
 READY_STALL = 1
@@ -1216,6 +1218,25 @@ def case_core_reset():
         if i % 3 == 2:
             short_pulse_status(case, i // 3)
 
+    # fab_clk stopped around a core reset, then a write or HUB_STATUS reads at the first edges after the restart
+    i = 0
+    for d, delay in enumerate(STOP_DELAYS):
+        for k in range(1, 7):
+            for t, kind in enumerate(("bitmap", "hash")):
+                # a hash write that waits for the clear would hold desc_ready low after it
+                hash_allowed = k <= REFUSED_EDGES or not stop_waits_for_clear(delay, k)
+                if kind == "hash" and not hash_allowed:
+                    continue
+                # both kinds at every edge for the first delay, one kind an edge for the others
+                if d > 0 and hash_allowed and (k + t + d) % 2 == 1:
+                    continue
+                width = STOP_WIDTHS[(k + t) % 2] if d == 0 else STOP_WIDTHS[(k // 2 + d) % 2]
+                fab_stop_write(case, kind, k, width, delay, i)
+                i += 1
+    for d, delay in enumerate(STATUS_DELAYS):
+        for k in (range(1, 7) if delay != STOP_LONG else (1, 2)):
+            fab_stop_status(case, k, STOP_WIDTHS[(d + k) % 2], delay)
+
     groups = load()
     case.send([tables.descriptor(case.rng.choice(groups)) for _ in range(40)])
     finish(case)
@@ -1276,6 +1297,59 @@ def short_pulse_status(case, k, reads=8):
     case.op(OP_CORE_PULSE, F_AFTER_RISE, n=reads, a=width, b=phase, c=target)
     for _ in range(reads):
         case.op(OP_READ, F_PIPELINED, a=ADDR_HUB_STATUS, b=0, c=0)
+    case.model.core_reset()
+    case.clear_wait()
+
+
+STOP_WIDTHS = (100, 30000)                   # ps of core_rst_n low during the stop
+STOP_LONG = 2000000
+STOP_DELAYS = (15000, 25000, 300000, STOP_LONG)   # ps from the rise to the first fab_clk edge
+STATUS_DELAYS = (6000, 15000, 25000, STOP_LONG)
+REFUSED_EDGES = 5
+FAB_PERIOD_PS = 2500
+CLEAR_END_PS = 264 * 840
+
+
+def stop_waits_for_clear(delay, k):
+    return delay + (k - 1) * FAB_PERIOD_PS < CLEAR_END_PS + 2 * FAB_PERIOD_PS
+
+
+def fab_stop_write(case, kind, k, width, delay, i, reads=3):
+    """Core-side write at restart edge k after a core reset while fab_clk was stopped, then HUB_STATUS reads."""
+    rng = case.rng
+    if kind == "bitmap":
+        words = [bitmap_addr(i % SLICES, rng.randrange(GROUPS))]
+        data = rng.getrandbits(32) | 1
+        # the stop follows a core-side read
+        case.read(words[0], wait=False)
+    else:
+        bucket = rng.randrange(BUCKETS)
+        entry = rng.getrandbits(58) | (1 << 58)
+        words = [hash_addr(i % WAYS, bucket, 0), hash_addr(i % WAYS, bucket, 1)]
+        case.write(words[0], entry & MASK32)
+        data = entry >> 32
+    refused = k <= REFUSED_EDGES
+    flags = F_ERROR if refused else 0
+    if not refused and stop_waits_for_clear(delay, k):
+        flags |= F_UNBOUND
+    case.op(OP_FAB_STOP, n=1 + reads, a=width, b=delay, c=k)
+    case.op(OP_WRITE, flags, a=words[-1], b=data)
+    for _ in range(reads):
+        case.op(OP_READ, F_UP_RULE, a=ADDR_HUB_STATUS, b=0, c=0)
+    case.model.core_reset()
+    if not refused:
+        case.model.write(words[-1], data)
+    case.clear_wait()
+    for addr in words:
+        case.read(addr, wait=False)
+    case.sync()
+
+
+def fab_stop_status(case, k, width, delay, reads=4):
+    """HUB_STATUS reads back to back from restart edge k after a core reset while fab_clk was stopped."""
+    case.op(OP_FAB_STOP, n=reads, a=width, b=delay, c=k)
+    for _ in range(reads):
+        case.op(OP_READ, F_UP_RULE, a=ADDR_HUB_STATUS, b=0, c=0)
     case.model.core_reset()
     case.clear_wait()
 

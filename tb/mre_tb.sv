@@ -28,6 +28,7 @@ module mre_tb;
   localparam logic [7:0] OP_CLEAR_WAIT = 8'd17;
   localparam logic [7:0] OP_BLOCK_WAIT = 8'd18;
   localparam logic [7:0] OP_CORE_PULSE = 8'd19;
+  localparam logic [7:0] OP_FAB_STOP = 8'd20;
 
   localparam int F_ERROR = 0;
   localparam int F_MARK = 1;
@@ -40,6 +41,7 @@ module mre_tb;
   localparam int F_BUS_COUNT = 12;
   localparam int F_SAME_COUNT = 13;
   localparam int F_AFTER_RISE = 14;
+  localparam int F_UP_RULE = 15;
 
   localparam int READY_ON = 0;
   localparam int READY_STALL = 1;
@@ -55,11 +57,15 @@ module mre_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_EDGE = 264;     // core_clk edge after a core_rst_n rise at which desc_ready is first high
   localparam int UP_EDGE = 23;         // first core_clk edge after a core_rst_n rise at which core_up may be high
+  localparam int SET_EDGE = 24;        // core_clk edge after a core_rst_n rise at which the core side sets core_up
+  localparam int REFUSED_EDGES = 5;    // fab_clk edges after a restart that still refuse the core side
   localparam int HUB_WAITS = 1;        // wait states of a transfer that the fabric side serves alone
   localparam int RELEASE_WAITS = 2;    // the same, address phase at the first fab_clk edge after fab_rst_n rises
   localparam int DRAIN_SLACK = 16;     // copies per bus that may still follow a reported drain marker
   localparam real FAB_PERIOD = 2.5;
   localparam real PULSE_SLACK = 0.025; // ns that a swept address phase may lie past its target
+  localparam real UP_MARGIN = 0.1;     // ns from core_clk edge 24 within which a fab_clk edge may miss core_up
+  localparam real STOP_FALL_PHASE = 0.1;  // ns from a core_clk edge to the fall of a pulse in a fab_clk stop
 
   logic [127:0] op_mem [MAX_OPS];
   logic [383:0] desc_mem [MAX_DESCS];
@@ -78,9 +84,26 @@ module mre_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // The fabric clock stops only after a falling edge, and its next rising edge comes at
+  // fab_restart_time, so no phase is ever shorter than half a period.
+  bit fab_hold = 0;
+  bit fab_stopped = 0;
+  realtime fab_restart_time = 0.0;
+
   initial begin
     #0.37;
-    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+    forever begin
+      #(FAB_PERIOD / 2.0);
+      fab_clk = 1'b1;
+      #(FAB_PERIOD / 2.0);
+      fab_clk = 1'b0;
+      if (fab_hold) begin
+        fab_stopped = 1;
+        wait (!fab_hold);
+        fab_stopped = 0;
+        #(fab_restart_time - FAB_PERIOD / 2.0 - $realtime);
+      end
+    end
   end
 
   // DUT
@@ -182,6 +205,23 @@ module mre_tb;
     end
   endtask
 
+  // FABRIC CLOCK PHASES
+  realtime fab_rise_time = -1.0;
+  realtime fab_fall_time = -1.0;
+
+  always @(fab_clk) begin
+    if (fab_clk === 1'b1) begin
+      if (fab_fall_time >= 0.0 && $realtime - fab_fall_time < FAB_PERIOD / 2.0 - 0.001)
+        fail($sformatf("fab_clk low for %0.3f ns", $realtime - fab_fall_time));
+      fab_rise_time = $realtime;
+    end else begin
+      if (fab_rise_time >= 0.0 && ($realtime - fab_rise_time < FAB_PERIOD / 2.0 - 0.001
+                                   || $realtime - fab_rise_time > FAB_PERIOD / 2.0 + 0.001))
+        fail($sformatf("fab_clk high for %0.3f ns", $realtime - fab_rise_time));
+      fab_fall_time = $realtime;
+    end
+  end
+
   // CASE ACCESS
   function automatic logic [95:0] desc_word(input int d);
     return desc_mem[d][95:0];
@@ -263,6 +303,9 @@ module mre_tb;
   bit core_down = 1;  // HUB_STATUS must read core_up 0 for an address phase while this is set
   bit core_up_read = 0;
   int fall_count = 0;
+  realtime up_time = -1.0;  // core_clk edge SET_EDGE after the last rise
+  int up_fab_edges = 0;     // fab_clk edges since then
+  realtime up_gap = 0.0;    // from that core_clk edge to the first of them
 
   realtime mark_addr_time = -1.0;
   realtime mark_end_time = -1.0;
@@ -296,6 +339,8 @@ module mre_tb;
     core_down = 1;
     core_up_read = 0;
     fall_count++;
+    up_time = -1.0;
+    up_fab_edges = 0;
   end
 
   // SCOREBOARD
@@ -460,6 +505,8 @@ module mre_tb;
         released_edges = -1;
       if (released_edges + 1 == UP_EDGE)
         core_down = 0;
+      if (released_edges + 1 == SET_EDGE)
+        up_time = $realtime;
       if (edges_since_fall == GATE_EDGE)
         flush_buses();
     end
@@ -602,6 +649,24 @@ module mre_tb;
   int pulse_error_count [2] = '{0, 0};
   bit dp_pulse = 0;
 
+  // fab_clk stops around a core_rst_n pulse
+  int restart_edges = 1 << 20;  // fab_clk edges since the last restart
+  int stop_first = -1;          // queue index of the first transfer after the restart
+  int stop_edge = 0;            // restart edge placed for its address phase
+  int stop_count = 0;
+  int stop_min_edge = 1 << 20;
+  int stop_max_edge = 0;
+  int stop_refused = 0;         // core-side transfers at restart edges 1 to REFUSED_EDGES
+  int stop_refused_error = 0;
+  int stop_later_okay = 0;      // core-side transfers at later restart edges that ended OKAY
+  int up_reads = 0;
+  int up_reads_set = 0;
+  int up_reads_open = 0;        // fab_clk edge too close to core_clk edge 24 to fix the value
+  bit dp_stop = 0;
+  int dp_restart_edge = 0;
+  int dp_up_edges = 0;
+  realtime dp_up_gap = 0.0;
+
   assign ahb_hready = data_sel ? ahb_hreadyout : 1'b1;
 
   function automatic bit queue_empty();
@@ -649,6 +714,29 @@ module mre_tb;
     addr = q_addr[dp_slot][17:0];
     return addr[17:12] == 6'h01 || (addr[17:14] == 4'b0100 && !fabric_served(dp_slot));
   endfunction
+
+  // HUB_STATUS after a fab_clk restart: 0 up to edge REFUSED_EDGES, then 1 from the second
+  // fab_clk edge after core_clk edge SET_EDGE
+  task automatic check_up_rule(input bit value, input string what);
+    up_reads++;
+    if (value)
+      up_reads_set++;
+    if (dp_restart_edge <= REFUSED_EDGES) begin
+      if (value)
+        fail($sformatf("%s returned core_up 1 with its address phase at fab_clk edge %0d after the restart",
+                       what, dp_restart_edge));
+    end else if (dp_up_edges >= 3 || (dp_up_edges == 2 && dp_up_gap >= UP_MARGIN)) begin
+      if (!value)
+        fail($sformatf("%s returned core_up 0 with its address phase at fab_clk edge %0d after the restart, fab_clk edge %0d after core_clk edge %0d",
+                       what, dp_restart_edge, dp_up_edges, SET_EDGE));
+    end else if (dp_up_edges <= 1) begin
+      if (value)
+        fail($sformatf("%s returned core_up 1 with its address phase at fab_clk edge %0d after the restart, fab_clk edge %0d after core_clk edge %0d",
+                       what, dp_restart_edge, dp_up_edges, SET_EDGE));
+    end else begin
+      up_reads_open++;
+    end
+  endtask
 
   // COPIES and REWRITE_PARITY_ERRORS against the copies seen on the slice's bus
   task automatic check_bus_count(input logic [31:0] addr, input logic [31:0] data, input string what);
@@ -723,14 +811,33 @@ module mre_tb;
       if (data[0] && !dp_core_down && dp_falls == fall_count)
         core_up_read = 1;
     end
+    if (flags[F_UP_RULE] && q_op[slot] == OP_READ && !error)
+      check_up_rule(data[0], what);
     if (dp_pulse && error)
       pulse_error_count[pulse_after_rise]++;
+    if (dp_stop && !fabric_served(slot)) begin
+      if (dp_restart_edge <= REFUSED_EDGES) begin
+        stop_refused++;
+        if (error)
+          stop_refused_error++;
+      end else if (!error) begin
+        stop_later_okay++;
+      end
+    end
     done_count++;
   endtask
 
   always @(posedge fab_clk) begin
     fcyc++;
     fab_edge_time = $realtime;
+    restart_edges++;
+    if (restart_edges == 1 && ($realtime < fab_restart_time - 0.001 || $realtime > fab_restart_time + 0.001))
+      fail($sformatf("fab_clk restarted at %0.3f ns, placed for %0.3f ns", $realtime, fab_restart_time));
+    if (up_time >= 0.0 && $realtime > up_time) begin
+      up_fab_edges++;
+      if (up_fab_edges == 1)
+        up_gap = $realtime - up_time;
+    end
     if (!fab_rst_n) begin
       fab_reset_edges++;
       if (fab_reset_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
@@ -765,6 +872,12 @@ module mre_tb;
           dp_pulse = q_head == pulse_first;
           if (dp_pulse)
             check_pulse_phase();
+          dp_restart_edge = restart_edges;
+          dp_up_edges = up_fab_edges;
+          dp_up_gap = up_gap;
+          dp_stop = q_head == stop_first;
+          if (dp_stop)
+            check_stop_edge();
           q_head++;
           transfer_count++;
           ahb_hwdata <= q_b[ap_slot];
@@ -892,6 +1005,43 @@ module mre_tb;
         release_bus();
       end
     join
+  endtask
+
+  // FABRIC CLOCK STOPS
+  task automatic check_stop_edge();
+    if (restart_edges < stop_min_edge)
+      stop_min_edge = restart_edges;
+    if (restart_edges > stop_max_edge)
+      stop_max_edge = restart_edges;
+    if (restart_edges != stop_edge)
+      fail($sformatf("address phase at fab_clk edge %0d after the restart, placed for edge %0d", restart_edges, stop_edge));
+  endtask
+
+  // The bus is idle when fab_clk stops. core_rst_n pulses low during the stop, fab_clk restarts
+  // delay_ps after the rise, and the first queued transfer has its address phase at restart edge first_edge.
+  task automatic fab_stop(input int width_ps, input int delay_ps, input int first_edge);
+    fab_hold = 1;
+    wait (fab_stopped);
+    @(posedge core_clk);
+    #(STOP_FALL_PHASE);
+    core_rst_n = 1'b0;
+    #(real'(width_ps) / 1000.0);
+    core_rst_n = 1'b1;
+    fab_restart_time = $realtime + real'(delay_ps) / 1000.0;
+    stop_first = q_head;
+    stop_edge = first_edge;
+    stop_count++;
+    restart_edges = 0;
+    pulse_text = $sformatf("; last fab_clk stop with a core_rst_n pulse %0d ps wide, restart %0d ps after the rise, first transfer at restart edge %0d",
+                           width_ps, delay_ps, first_edge);
+    if (first_edge <= 1)
+      release_bus();
+    fab_hold = 0;
+    if (first_edge > 1) begin
+      repeat (first_edge - 1) @(posedge fab_clk);
+      #0.3;
+      release_bus();
+    end
   endtask
 
   // WAITS
@@ -1104,6 +1254,13 @@ module mre_tb;
           core_pulse(int'(a), int'(b), int'(c), flags[F_AFTER_RISE]);
           ahb_sync();
         end
+        OP_FAB_STOP: begin
+          ahb_sync();
+          paused = 1;
+          queue_following(int'(count_arg));
+          fab_stop(int'(a), int'(b), int'(c));
+          ahb_sync();
+        end
         OP_CORE_RELEASE: begin
           paused = 1;
           queue_following(int'(count_arg));
@@ -1182,6 +1339,14 @@ module mre_tb;
       if (pulse_count[1] > 0)
         $display("%0d core_rst_n pulses with a transfer %0.3f to %0.3f ns after the rise, %0d of them ended ERROR",
                  pulse_count[1], pulse_min_offset[1], pulse_max_offset[1], pulse_error_count[1]);
+      if (stop_count > 0) begin
+        $display("%0d fab_clk stops around a core_rst_n pulse, first transfer at restart edges %0d to %0d",
+                 stop_count, stop_min_edge, stop_max_edge);
+        $display("first core-side transfer after the restart: %0d of %0d at edges 1 to %0d ended ERROR, %0d at later edges ended OKAY",
+                 stop_refused_error, stop_refused, REFUSED_EDGES, stop_later_okay);
+        $display("%0d HUB_STATUS reads after a restart, %0d read core_up 1, %0d too close to core_clk edge %0d to judge",
+                 up_reads, up_reads_set, up_reads_open, SET_EDGE);
+      end
       if (outcome_count[1] + outcome_count[2] + outcome_count[3] > 0)
         $display("update window outcomes per bus: old %0d, new %0d, either %0d",
                  outcome_count[1], outcome_count[2], outcome_count[3]);
