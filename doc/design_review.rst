@@ -249,12 +249,12 @@ Findings
      - ``fab_clk`` stopped with the bus idle, which the integration notes allow, and a core reset during the stop. A core-side write with its address phase at the first ``fab_clk`` edge after the restart was refused a cycle after its request had gone out, while the core side, up again, started it and stored the word. With the restart 15 ns after the rise the word was applied after the clear.
      - serious
      - A core-side transfer raises its request only at its second look at the control's view of the core side, and is refused at either look when that view is down, so the view includes a sample taken at or after the address phase (ae2a492). Core-side transfers take one ``fab_clk`` cycle more.
-     - ``test=core_reset`` (``fab_clk`` stops over a core reset; see tests/README.rst)
+     - ``test=core_reset`` (49 stops of ``fab_clk`` over a core reset, with writes and reads at the first six edges after each restart)
    * - DR-48
      - With two synchronisers on ``core_rst_n``, a pulse near the set pins' minimum pulse width can set one and not the other. With only the fabric side set, writes in the first fabric cycle end with ERROR while the core side completes them. With only the core side set, ``HUB_STATUS`` reads the stale 1 again. The documents still said that a pulse of any width that resets "the synchroniser" has the full effect.
      - minor
-     - The integration notes give the shortest pulse (100 ps at the pin, against the set pins' minimum pulse width at SS) and the specification and interface note refer to it.
-     - none in the bench, which has no delays; the set pins' slew in the routed top is given in the run record of the change
+     - The integration notes give the shortest pulse (150 ps at the pin, against the set pins' minimum pulse width at SS) and the specification and interface note refer to it.
+     - none in the bench, which has no delays; scripts/reset_pin_slew.tcl on run ``2026-12-24-hub-2`` (slew 72.7 to 92.2 ps at the set pins, at most 93 ps of minimum pulse width)
    * - DR-49
      - The two settle cycles cover the fall of ``core_up`` and its crossing only while ``core_clk`` is at least about 800 MHz. With ``core_clk`` at 3 ns and a 0.1 ns pulse, ``HUB_STATUS`` read 1 while the core side was in reset. The write path stayed safe through the core side's own ``core_up`` gate.
      - minor

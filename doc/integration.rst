@@ -1,24 +1,26 @@
 Matelica-MRE integration notes
 ==============================
 
-Matelica-MRE is delivered as one hard block, ``mre_top``: a strip that sits between the ingress pipeline (north) and the traffic manager (south). It holds, west to east, ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated, with the top's own logic in a north band (AHB hub, broadcast stations, H-tree) and a south band (the four copy-bus retiming buffers). Every level of release 1.2.1 (commit 67e7623, run ``2026-12-24-release-4``) is SIGNOFF PASS, also under the release bars, and the open items are listed at the end of these notes. What is seen at every port, the reset behaviour and the address map are given in the Matelica-MRE interface note. These notes cover only what the chip needs to place, clock, power and time the block.
+Matelica-MRE is delivered as one hard block, ``mre_top``: a strip that sits between the ingress pipeline (north) and the traffic manager (south). It holds, west to east, ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, all unrotated, with the top's own logic in a north band (AHB hub, broadcast stations, H-tree) and a south band (the four copy-bus retiming buffers). Every level of commit d0bf5c6, which is release 1.2.1 with the hub's core-reset crossing mended, is SIGNOFF PASS, also under the release bars (run ``2026-12-24-hub-2``), and the open items are listed at the end of these notes. What is seen at every port, the reset behaviour and the address map are given in the Matelica-MRE interface note. These notes cover only what the chip needs to place, clock, power and time the block.
 
 Figures
 -------
 
-The figures of the routed block are kept in this table alone, apart from the port budgets and the open items, which have tables of their own. They come from the release runs ``2026-12-23-release-1`` (commit c64bcf2), ``2026-12-23-release-2`` (commit 1482e29), ``2026-12-23-release-3`` (commit 731b706) and ``2026-12-24-release-4`` (commit 67e7623, release 1.2.1), each a clean build.
+The figures of the routed block are kept in this table alone, apart from the port budgets and the open items, which have tables of their own. They come from the release runs ``2026-12-23-release-1`` (commit c64bcf2), ``2026-12-23-release-2`` (commit 1482e29), ``2026-12-23-release-3`` (commit 731b706), ``2026-12-24-release-4`` (commit 67e7623, release 1.2.1) and ``2026-12-24-hub-2`` (the hub's mended core-reset crossing, signed off at commit d0bf5c6), each a clean build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 20 16 16 16 16 16
 
    * - figure
      - release 1.0
      - release 1.1
      - release 1.2
      - release 1.2.1
+     - d0bf5c6, mended core reset
    * - ``mre_top`` outline
      - 468.72 x 96.93 um (4.84:1); the lookup stands 2.16 um lower than the slices
+     - the same
      - the same
      - the same
      - the same
@@ -27,8 +29,10 @@ The figures of the routed block are kept in this table alone, apart from the por
      - the same
      - the same
      - the same
+     - the same
    * - ``mre_top`` signal pins, north and south edges
      - 262 on M5 at x 175.9 to 277.8 um (north); 932 on M5 at x 2.5 to 466.1 um, each ``copy<N>_`` bus under ``u_slice<N>`` (south)
+     - placed by the same floorplan script; not measured again
      - placed by the same floorplan script; not measured again
      - placed by the same floorplan script; not measured again
      - placed by the same floorplan script; not measured again
@@ -37,8 +41,10 @@ The figures of the routed block are kept in this table alone, apart from the por
      - the same
      - the same
      - the same
+     - the same
    * - supply pins
      - bump pads, 16 um squares on a 40 um checkerboard in three rows of twelve: 18 for VDD and 18 for VSS
+     - the same
      - the same
      - the same
      - the same
@@ -47,27 +53,33 @@ The figures of the routed block are kept in this table alone, apart from the por
      - 444.8 ps (474.6 ps latest)
      - 440.9 ps (467.0 ps latest)
      - 446.2 ps (469.7 ps latest in the own clock-targets check)
+     - 432.3 ps (459.1 ps latest in the own clock-targets check)
    * - ``core_clk`` latency at the partitions' port registers, SS (own check)
      - 452 to 472 ps mean by partition (east slices earliest)
      - 447.0 to 457.3 ps mean by partition, 430.8 to 470.1 ps in all
      - 438.2 to 446.9 ps mean by partition, 418.1 to 465.2 ps in all
      - 439.3 to 443.2 ps mean by partition, 418.3 to 459.4 ps in all
+     - 435.4 to 444.2 ps mean by partition, 414.4 to 456.5 ps in all
    * - latest ``core_clk`` arrival at any clock pin, SS
      - 559.4 ps nominal, 587.4 ps derated (limit 595 ps derated)
      - 495.1 ps nominal, 519.9 ps derated
      - 515.8 ps nominal, 541.6 ps derated
      - 511.0 ps nominal, 536.6 ps derated
+     - 505.5 ps nominal, 530.8 ps derated
    * - H-tree tap skew, SS nominal
      - 13.0 ps (limit 20 ps)
      - 6.2 ps
      - 13.4 ps
      - 3.6 ps
+     - 6.5 ps
    * - power, all levels together (sign-off, SRAMs estimated)
      - 134.9 mW
      - 135.2 mW
      - 135.2 mW
      - 135.2 mW
+     - 135.2 mW
    * - current per rail at 0.7 V
+     - 193 mA
      - 193 mA
      - 193 mA
      - 193 mA
@@ -77,9 +89,11 @@ The figures of the routed block are kept in this table alone, apart from the por
      - 1.218% / 1.550%
      - 1.219% / 1.543%
      - 1.219% / 1.543%
+     - 1.219% / 1.543%
    * - static drop, top / summed over the levels, VSS
      - 0.984% / 1.330%
      - 0.985% / 1.330%
+     - 0.984% / 1.324%
      - 0.984% / 1.324%
      - 0.984% / 1.324%
    * - static drop, slice / lookup, VDD
@@ -87,16 +101,19 @@ The figures of the routed block are kept in this table alone, apart from the por
      - 0.325% / 0.332%
      - 0.325% / 0.317%
      - 0.325% / 0.317%
+     - 0.325% / 0.317%
    * - sign-off setup / hold WNS of the top
      - -8.3 ps at SS / +8.6 ps at FF
      - +26.9 ps at SS / +10.6 ps at FF
      - +7.8 ps at SS / +4.2 ps at FF
      - +23.8 ps at SS / +9.9 ps at FF
+     - +11.5 ps at SS / +10.4 ps at FF
    * - flat worst setup / hold slack
      - +4.3 ps at SS (func) / -1.2 ps at FF (func); shift mode closed
      - +10.2 ps at SS (func) / +2.5 ps at FF (func); shift mode closed
      - +6.6 ps at SS (func) / +6.5 ps at FF (func); shift mode closed, every clock pin clocked
      - +23.5 ps at SS (func) / +2.8 ps at FF (func); shift mode closed, every clock pin clocked
+     - +8.6 ps at SS (func) / +2.6 ps at FF (func); shift mode closed, every clock pin clocked
 
 The power and current figures rest on the SRAMs' abstract models, with 3 mW counted for each macro, so they are estimates.
 
@@ -131,7 +148,7 @@ Resets
 
 - ``core_clk`` must run while ``core_rst_n`` is released, and ``fab_clk`` while ``fab_rst_n`` is released, because each release passes a two-stage synchroniser, and the core reset then a register pipeline of equal depth to every partition.
 - ``fab_clk`` may stop while ``fab_rst_n`` is low or no AHB transfer is in progress. The core side and its traffic do not depend on it. A core reset during the stop is seen by the fabric side when ``fab_clk`` runs again, so transfers that need the core side and have their address phase at the first five ``fab_clk`` edges after the restart end with ERROR.
-- ``core_rst_n`` must stay low for at least 100 ps at its pin, so that it sets both of its synchronisers. Their set pins need at most 81 ps at SS with an input slew up to 80 ps, the largest allowed on any net. A shorter pulse may set only one of them.
+- ``core_rst_n`` must stay low for at least 150 ps at its pin, so that it sets both of its synchronisers. In the routed top their set pins see a slew of 73 ps falling and 92 ps rising at SS (run ``2026-12-24-hub-2``, scripts/reset_pin_slew.tcl), at which the kit's minimum pulse width for them is at most 93 ps. The rest allows for the reset net's rising and falling delays, which were not measured. A shorter pulse may set only one of them.
 - ``core_clk`` must run, no slower than 800 MHz, from the fall of ``core_rst_n`` until ``core_up`` is set again. The fabric side holds the core side down for two ``fab_clk`` cycles after its own synchroniser has released, and that covers the fall of ``core_up`` and its crossing only if the fall comes within four ``core_clk`` cycles, 5 ns at most.
 - No order between the two releases is needed. Releasing ``fab_rst_n`` first lets software poll ``HUB_STATUS.core_up`` as soon as ``core_rst_n`` rises.
 - After a core reset the hardware clears every table, and ``desc_ready`` stays low until the clear has ended. Software loads the tables again once ``core_up`` is set and ``LOOKUP_STATUS.clearing`` is low.
@@ -557,7 +574,7 @@ The flat reports and the budgets read each level's sign-off output (its exported
 Open items
 ----------
 
-Every level of release 1.2.1 is SIGNOFF PASS, also under the release bars (run ``2026-12-24-release-4``). The first two items come from the project's own checks of that release run. The partitions' timing views, open in release 1.2 (design review DR-44), carry their wire parasitics in release 1.2.1, and so do the hand-off's Liberty views, which the same script writes. The pending list of the sign-off configuration carries the open items with their figures.
+Every level of commit d0bf5c6 is SIGNOFF PASS, also under the release bars (run ``2026-12-24-hub-2``). The first item comes from the project's own checks of that run. The top's hold cells, an open item of release 1.2.1 at 10.54%, are 9.65% of its cell area in the new layout, within the 10% target. The pending list of the sign-off configuration carries the open items with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -566,9 +583,7 @@ Every level of release 1.2.1 is SIGNOFF PASS, also under the release bars (run `
    * - item
      - figure
    * - port-register skew across the hierarchy
-     - 86.6 ps nominal (budget 45 ps) and 130.8 ps derated against 100 ps (design review DR-34); the top's port registers run from 411.1 to 469.7 ps at SS
-   * - hold cells of the top
-     - 10.54% of the top's own cell area against 10% (7.65% over all levels)
+     - 84.9 ps nominal (budget 45 ps) and 128.1 ps derated against 100 ps (design review DR-34); the top's port registers run from 402.1 to 459.1 ps at SS
    * - partition port budgets
      - both partitions are built and signed off against the committed budgets of run ``2026-12-23-budgets-3``, which come from release 1.1's layout; the budgets are written again from each new top with ``make budgets``
    * - SRAM views

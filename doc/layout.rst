@@ -8,14 +8,14 @@ The floorplan
 
 .. image:: images/mre_top_floorplan.png
 
-The floorplan of the routed strip (release run ``2026-12-24-release-4``, commit 67e7623), written by ``make build/mre_top/6_floorplan.png`` (flow/scripts/floorplan_image.py, also part of ``make mre_top-final``). The partitions are drawn from their own routed DEFs, west to east ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, with their SRAMs in orange and their placed cells in blue, beside the cells of the top's north and south bands. The H-tree, its wires and buffers, is drawn in red along the north band. Supply rails and the M6 to M9 straps are left out.
+The floorplan of the routed strip (run ``2026-12-24-hub-2``, the hub's mended core-reset crossing, signed off at commit d0bf5c6), written by ``make build/mre_top/6_floorplan.png`` (flow/scripts/floorplan_image.py, also part of ``make mre_top-final``). The partitions are drawn from their own routed DEFs, west to east ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, with their SRAMs in orange and their placed cells in blue, beside the cells of the top's north and south bands. The H-tree, its wires and buffers, is drawn in red along the north band. Supply rails and the M6 to M9 straps are left out.
 
 The routed strip
 ----------------
 
 .. image:: images/mre_top_routed.png
 
-The routed strip (release run ``2026-12-24-release-4``, commit 67e7623): west to east ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, the north band with the hub and the broadcast stations under the M6 and M7 H-tree, and the south band with the four copy buffers. The lookup stands 2.16 um lower than the slices, so that the band under it, which holds only the reset pipeline, is 11.88 um tall.
+The routed strip (run ``2026-12-24-hub-2``, signed off at commit d0bf5c6): west to east ``u_slice0``, ``u_slice1``, ``u_lookup``, ``u_slice2`` and ``u_slice3``, the north band with the hub and the broadcast stations under the M6 and M7 H-tree, and the south band with the four copy buffers. The lookup stands 2.16 um lower than the slices, so that the band under it, which holds only the reset pipeline, is 11.88 um tall.
 
 The placed strip
 ----------------
@@ -36,11 +36,11 @@ The slice
 
 .. image:: images/mre_slice_routed.png
 
-The routed slice (release run ``2026-12-24-release-4``): the rewrite bank at the west end of the south half and the two bitmap banks as a facing pair in the north-east corner.
+The routed slice (release run ``2026-12-24-release-4``; run ``2026-12-24-hub-2`` drew the same picture): the rewrite bank at the west end of the south half and the two bitmap banks as a facing pair in the north-east corner.
 
 The lookup
 ----------
 
 .. image:: images/mre_lookup_routed.png
 
-The routed lookup (release run ``2026-12-24-release-4``): eight hash banks along the south edge as four facing pairs, with their pins, address registers and compare logic in the channels between them.
+The routed lookup (release run ``2026-12-24-release-4``; run ``2026-12-24-hub-2`` drew the same picture): eight hash banks along the south edge as four facing pairs, with their pins, address registers and compare logic in the channels between them.

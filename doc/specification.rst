@@ -117,7 +117,7 @@ Resets
 
 The synchronised core reset passes two more registers, which resynchronise its assertion, and then a register pipeline of equal depth to every partition and to the top's own logic. Every core register thus leaves reset on the same edge. A gate register fed from the second stage onward drives ``desc_ready`` and every copy valid low after the third ``core_clk`` edge that follows the fall of ``core_rst_n``. The gate closes before the reset reaches any partition and opens one edge after the last stage has released. The ports therefore switch on ``core_clk`` only, and the neighbours never see them change inside their setup window. A core reset pulse that sets both synchronisers of ``core_rst_n`` has the full effect, and the integration notes give the shortest such pulse.
 
-After a core reset the hardware clears every table word in 256 cycles, all banks at once, so no lookup reads an unwritten word. ``desc_ready`` stays low and table accesses wait until the clear has ended. A core reset therefore empties every table, and software loads them again. The fabric side sees a core reset through its own synchroniser of ``core_rst_n``, which sets at once, so it sees even the shortest pulse. Its transfer control reads that synchroniser through two more registers, which resynchronise the assertion, and treats the core side as down until two cycles after it has released. From then on it follows ``core_up``, which the core side holds low from the fourth edge of its reset until the 16th edge after its port gate has opened. A transfer that needs the core side is refused whenever the control sees the core side down, and raises its request only at its second look. The first look reads samples taken before the address phase, which miss a core reset that fell while ``fab_clk`` was stopped. An AHB transfer that needs the core side while it is down, or that a core reset cuts, ends with ERROR. The core side starts a request only while its own ``core_up`` is high. A request that the fabric side raises in the first cycles of a reset, before it has seen it, is therefore either not started or started before ``core_up`` fell and then removed by the reset, and the fabric side has dropped it long before ``core_up`` rises again. After its reset the core side also takes a request only once it has seen the synchronised request low, so a request raised before the reset is never served after it. A transfer whose acknowledge crossed before the fabric side saw the reset may still end with OKAY, with the result of an access completed as the reset began. The clear then removes any word that such a write stored. ``HUB_STATUS`` reads the fabric side's synchroniser itself, so a read in the first cycle after a reset of any width returns ``core_up`` as 0. The core-busy flag is high from the cycle in which the core side takes a request until its acknowledge falls, so acknowledge and busy are never both low while a request is in progress.
+After a core reset the hardware clears every table word in 256 cycles, all banks at once, so no lookup reads an unwritten word. ``desc_ready`` stays low and table accesses wait until the clear has ended. A core reset therefore empties every table, and software loads them again. The fabric side sees a core reset through its own synchroniser of ``core_rst_n``, which sets at once, so it sees even the shortest pulse. Its transfer control reads that synchroniser through two more registers, which resynchronise the assertion, and treats the core side as down until two cycles after it has released. From then on it follows ``core_up``, which the core side holds low from the fourth edge of its reset until the 16th edge after its port gate has opened. A transfer that needs the core side is refused whenever the control sees the core side down, and raises its request only at its second look. The first look reads samples taken before the address phase, which miss a core reset that fell while ``fab_clk`` was stopped. An AHB transfer that needs the core side while it is down, or that a core reset cuts, ends with ERROR. The core side starts a request only while its own ``core_up`` is high. A request that the fabric side raises in the first cycles of a reset, before it has seen it, is therefore either not started or started before ``core_up`` fell and then removed by the reset, and the fabric side has dropped it long before ``core_up`` rises again. After its reset the core side also takes a request only once it has seen the synchronised request low, so a request raised before the reset is never served after it. A transfer whose acknowledge crossed before the fabric side saw the reset may still end with OKAY, with the result of an access completed as the reset began. The clear then removes any word that such a write stored. ``HUB_STATUS`` reads the fabric side's synchroniser itself, so a read in the first cycle after even the shortest reset that sets it returns ``core_up`` as 0. The core-busy flag is high from the cycle in which the core side takes a request until its acknowledge falls, so acknowledge and busy are never both low while a request is in progress.
 
 A fabric reset leaves the core side, its tables and its traffic untouched. After its reset the fabric side raises no request until the synchronised acknowledge and the synchronised core-busy flag are both low, so a late acknowledge of a transfer cut by the reset is never taken for a new one. An AHB slave cannot refuse an address phase, and the master may start a transfer in the first cycle after ``fab_rst_n`` rises, while the synchronised reset is still asserted. The address capture register and its pending flag therefore keep sampling in those cycles, and a captured transfer holds ``ahb_hreadyout`` low until the reset has ended and the transfer is served. While ``fab_rst_n`` is low the bus master is idle, as AHB requires, so nothing is captured then and ``ahb_hreadyout`` is high. The fabric side keeps its request registers apart from the capture register and loads them only when it raises a request, and the core side copies them on the edge at which it sees the request, so a transfer captured after a fabric reset never changes the fields of one that the core side is still serving.
 

@@ -107,3 +107,7 @@ run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
 2026-12-24-release-4,mre_lookup,release 1.2.1: clean clone of 67e7623 (SIGNOFF PASS; also under --release),39.1,0.0,7.2,0,0,1497.0,release-1.2.1.rst
 2026-12-24-release-4,mre_top,release 1.2.1: clean clone of 67e7623 (SIGNOFF PASS; also under --release; own checks miss port-register skew 130.8 ps and top hold cells 10.54%),23.8,0.0,9.9,0,0,3010.3,release-1.2.1.rst
 2026-12-24-repeat-5,all levels,second clean clone of 67e7623 (every stage file of every level the same as release-4's; every level SIGNOFF PASS with the same figures),23.8,0.0,9.9,0,0,3010.3,release-1.2.1.rst
+2026-12-24-hub-1,all levels,d73d6fe (hub of 0e8456e) on partitions built from 02e67e4; the top's flow only (own flow figures; sign-off of timing and crossings items only: PASS),21.6,0.0,11.2,0,0,2994.6,core-reset-crossing.rst
+2026-12-24-hub-2,mre_slice,built from a clean clone of 3d8ee85 and signed off from a clean clone of d0bf5c6 on the same build (SIGNOFF PASS; also under --release),38.5,0.0,6.7,0,0,1560.0,core-reset-crossing.rst
+2026-12-24-hub-2,mre_lookup,built from a clean clone of 3d8ee85 and signed off from a clean clone of d0bf5c6 on the same build (SIGNOFF PASS; also under --release),39.1,0.0,7.2,0,0,1497.0,core-reset-crossing.rst
+2026-12-24-hub-2,mre_top,built from a clean clone of 3d8ee85 and signed off from a clean clone of d0bf5c6 on the same build (SIGNOFF PASS; also under --release; own checks miss port-register skew 128.1 ps; top hold cells 9.65%),11.5,0.0,10.4,0,0,2994.2,core-reset-crossing.rst

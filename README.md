@@ -4,50 +4,43 @@ Matelica-MRE is the SPBM multicast replication engine of one ingress pipeline in
 
 ![mre_top floorplan](doc/images/mre_top_floorplan.png)
 
-The floorplan of release 1.2.1's routed strip (run `2026-12-24-release-4`, commit 67e7623): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, each drawn from its own routed DEF with its SRAMs in orange and its cells in blue, the hub and broadcast stations in the north band, the copy-bus retiming buffers in the south band, and the H-tree in red. Supply rails and straps are left out. More pictures, each naming its run, are in doc/layout.rst.
+The floorplan of the routed strip (run `2026-12-24-hub-2`, signed off at commit d0bf5c6): west to east `u_slice0`, `u_slice1`, `u_lookup`, `u_slice2`, `u_slice3`, each drawn from its own routed DEF with its SRAMs in orange and its cells in blue, the hub and broadcast stations in the north band, the copy-bus retiming buffers in the south band, and the H-tree in red. Supply rails and straps are left out. More pictures, each naming its run, are in doc/layout.rst.
 
-**Release 1.2.1 is commit 67e7623, and every level is signed off.** Its release run (`2026-12-24-release-4`) started from a clean clone of that commit with an empty build folder and ran `SIGNOFF_ARGS=--record make -j 2 signoff` (93 minutes), so that the record that sign-off compares with comes from the release run itself, then `make handoff` and `signoff run --release` on every level. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. A second clean clone of the same commit, built beside it (run `2026-12-24-repeat-5`), gave the same files at every stage of every level, the top's GDS included, so the top's setup margin has no spread between builds. Release 1.2.1 is release 1.2 with the two items release 1.2 left open:
+**Commit d0bf5c6 is signed off at every level.** It is release 1.2.1 with the hub's core-reset crossing mended (design review DR-46 and DR-47, and the record of the core-reset crossing under runs/):
 
-- the partitions' timing views, which the top's flow and the top's sign-off read, carry their wire parasitics: release 1.2's were written without them, so a slice's clock-to-output arcs were 36 to 90 ps short at FF (design review DR-44). Each view is still written in a session of its own for each corner, from the functional SDC without its driving cells. The top's ECO runs its last slew repair on placement estimates, since on global routes it stopped with RSZ-0074 once the views were right. The top's sign-off setup at SS rose from +7.8 to +23.8 ps and its hold at FF from +4.2 to +9.9 ps;
-- the top's threshold-voltage closing tries its swaps in the order of the cells' names, not of their memory addresses (DR-45), which had made two clean builds of release 1.2 differ in that stage.
+- the core side starts a table request only while its own `core_up` is high, so a write that the fabric side ends with ERROR around a core reset never reaches the tables after the clear;
+- `core_rst_n` also has a reset synchroniser on `fab_clk`, so the fabric side refuses core-side transfers and `HUB_STATUS.core_up` reads 0 from the first `fab_clk` edge after a core reset of any width that sets it, shortest 150 ps (integration notes, section Resets);
+- a core-side transfer raises its request only at its second look at the fabric side's view of the core side, which covers a core reset that falls while `fab_clk` is stopped. Core-side transfers take one `fab_clk` cycle more.
 
-Release 1.2 (commit 731b706, run `2026-12-23-release-3`) brought, since release 1.1 (commit 1482e29, run `2026-12-23-release-2`):
+Run `2026-12-24-hub-2` built every level from a clean clone of 3d8ee85 with an empty build folder, then signed off a clean clone of d0bf5c6 on the same build folder with `SIGNOFF_ARGS=--record make -j 2 signoff` (54 minutes), in which make rebuilt nothing: the two commits differ only in the testbench, the reference model, its cases and the documents. `make handoff` and `signoff run --release` on every level followed. `mre_slice`, `mre_lookup` and `mre_top` are SIGNOFF PASS, and pass under the release bars too. The partitions' RTL did not change, and their stage files and pictures are those of a build of the release 1.2.1 sources (run `2026-12-24-hub-1`). The top's sign-off setup at SS is +11.5 ps (release 1.2.1: +23.8 ps) and its hold at FF +10.4 ps (+9.9 ps). The new top took its scan chain 23 to an end flop in the east copy buffer, far from the chain's output pin, and that path sets the setup figure. The top's hold cells are 9.65% of its cell area, within the 10% target that release 1.2.1 missed.
 
-- shift mode is timed on every register: the shift constraints leave `scan_en` free, so every register and macro clock pin has a clock arrival in every mode and corner, in sign-off and in the project's own flat and budget sessions, which fail on any pin without one (design review DR-41);
-- the partitions are built and signed off against port budgets written from release 1.1's top (run `2026-12-23-budgets-3`);
-- `optimize_mirroring`, the tool stage that gave another placement from run to run, runs in a single-threaded session of its own (DR-42);
-- the top repairs the hold of its core inputs against the flat check's port reference as well as its own, which took the flat hold at FF from -2.4 to +6.5 ps (DR-43).
+One of the project's own targets is still missed, and `make signoff` ends with `signoff: not passed: checks` on it: the port-register skew across the hierarchy, 128.1 ps derated against 100 ps (84.9 ps nominal). The top's port registers run from 402.1 to 459.1 ps at SS, the partitions' from 414.4 to 456.5 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
 
-Two of the project's own targets are still missed, and `make signoff` ends with `signoff: not passed: checks` on them:
-
-- port-register skew across the hierarchy: 130.8 ps derated against 100 ps (86.6 ps nominal). The top's port registers run from 411.1 to 469.7 ps at SS, the partitions' from 418.3 to 459.4 ps. The top's tree from its one tap spans the strip and is mostly wire, so it tracks the partitions' trees poorly between SS and FF (design review DR-34).
-- hold cells of the top: 10.54% of its cell area against 10% (7.65% over all levels). Most of them sit on the paths between the top's registers and the partitions', whose clocks arrive apart at FF.
-
-Release 1.0 (commit c64bcf2, run `2026-12-23-release-1`) had left the top at SIGNOFF FAIL; its record is the release 1.0 record, and what changed since is in the top closure record (section Third pass) and the release 1.1, 1.2 and 1.2.1 records, all under runs/. RTL freeze is declared at commit ade2d4d, and the slice's copy port was narrowed after it on the design review's finding DR-33, with its own review. signoff/pending lists every open item with its figure.
+Release 1.2.1 (commit 67e7623, run `2026-12-24-release-4`) is the last release. It brought the partitions' timing views with their wire parasitics (DR-44) and the threshold-voltage closing in the order of the cells' names (DR-45); release 1.2 (commit 731b706) brought shift mode timed on every register (DR-41), port budgets from release 1.1's top, a single-threaded mirroring stage (DR-42) and the top's hold repair against the flat port reference (DR-43). Release 1.0 (commit c64bcf2) had left the top at SIGNOFF FAIL. The release records and the top closure record under runs/ give what changed in each. RTL freeze is declared at commit ade2d4d. The slice's copy port was narrowed after it on the design review's finding DR-33, and the hub's core-reset crossing changed after release 1.2.1 on DR-46 and DR-47, each with its own review. signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Every figure below is from the release run `2026-12-24-release-4` on commit 67e7623 unless the row names another run.
+Every figure below is from run `2026-12-24-hub-2`, signed off at commit d0bf5c6, unless the row names another run.
 
 | target | the specification's limit | measured | run |
 |---|---|---|---|
 | first-copy latency | at most 15 cycles | 12 cycles | `signoff` bench, `+test=workload` |
 | full fan-out throughput | 16 cycles a descriptor | 16 | `signoff` bench, `+test=workload` |
 | single-member throughput | one descriptor a cycle | 1 | `signoff` bench, `+test=workload` |
-| routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +38.5 ps at SS / +6.7 ps at FF, shift +5,141.5 / +6.7 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.1 ps at SS / +7.2 ps at FF, shift +4,758.7 / +8.0 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | release |
-| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +23.8 ps at SS / +9.9 ps at FF, shift +467.4 / +9.9 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. A second clean build of the release commit (run `2026-12-24-repeat-5`) gave the same files at every stage, so the +23.8 ps has no spread between builds (release 1.1's two builds had read +26.9 and +16.9 ps) | release |
-| outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | release |
-| plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check, release |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | release |
-| H-tree tap skew at SS | at most 20 ps | 3.6 ps nominal, 34.6 ps derated | own clock-targets check, release |
-| port-register skew across the hierarchy | at most 100 ps | 86.6 ps nominal, 130.8 ps derated: missed | own clock-targets check, release |
-| insertion delay to every clock pin | at most 595 ps | 511.0 ps nominal, 536.6 ps derated | own clock-targets check, release |
-| hold buffers | under 10% of cell area | slice 7.03%, lookup 4.40%, top 10.54% of its own cells (missed); 7.65% over all levels | own design-targets check, release |
-| flat setup and hold at SS and FF | closed in both modes | func +23.5 / +32.0 ps at SS, +213.5 / +2.8 ps at FF; shift +467.4 / +32.0 ps at SS, +668.4 / +2.8 ps at FF; TNS 0; every one of the 16,318 register and macro clock pins has a clock arrival in every mode and corner | own flat-timing check, release |
-| static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.317%, top 1.219% on VDD; summed 1.543% on VDD and 1.324% on VSS | `signoff` of each level, own IR-sum check, release |
-| scan shift through every chain | every chain | 4 + 4 partition chains and 25 flat top chains shift | own scan check, release |
-| four-state reset | no control output unknown after reset | passes | own reset check, release |
+| routed setup / hold WNS, `mre_slice` | closed at SS and FF in both modes | func +38.5 ps at SS / +6.7 ps at FF, shift +5,141.5 / +6.7 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | `2026-12-24-hub-2` |
+| routed setup / hold WNS, `mre_lookup` | closed at SS and FF in both modes | func +39.1 ps at SS / +7.2 ps at FF, shift +4,758.7 / +8.0 ps, TNS 0, ports against their budgets; DRC and LVS pass; SIGNOFF PASS | `2026-12-24-hub-2` |
+| routed setup / hold WNS, `mre_top` | closed at SS and FF in both modes | func +11.5 ps at SS / +10.4 ps at FF, shift +453.2 / +10.4 ps, TNS 0; DRC and LVS pass; SIGNOFF PASS. The worst setup path runs from scan chain 23's last flop, in the east copy buffer, to `scan_out[23]` | `2026-12-24-hub-2` |
+| outlines | top at most 45,440 um2; slice 4,730 to 4,830 um2; lookup 13,690 to 13,975 um2 | top 468.720 x 96.930 um (45,433 um2); slice 65.232 x 74.0 um (4,827 um2); lookup 188.784 x 74.0 um (13,970 um2) | `2026-12-24-hub-2` |
+| plain top areas | at most 12 um | 11.880 um, the band under the lookup | own design-targets check |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | `2026-12-24-hub-2` |
+| H-tree tap skew at SS | at most 20 ps | 6.5 ps nominal, 37.9 ps derated | own clock-targets check |
+| port-register skew across the hierarchy | at most 100 ps | 84.9 ps nominal, 128.1 ps derated: missed | own clock-targets check |
+| insertion delay to every clock pin | at most 595 ps | 505.5 ps nominal, 530.8 ps derated | own clock-targets check |
+| hold buffers | under 10% of cell area | slice 7.03%, lookup 4.40%, top 9.65% of its own cells; 7.39% over all levels | own design-targets check |
+| flat setup and hold at SS and FF | closed in both modes | func +8.6 / +32.3 ps at SS, +205.2 / +2.6 ps at FF; shift +453.2 / +32.3 ps at SS, +656.2 / +2.6 ps at FF; TNS 0; every one of the 16,325 register and macro clock pins has a clock arrival in every mode and corner | own flat-timing check |
+| static IR drop | 0.5% a partition, 2.5% the top, 3% summed | slice 0.325%, lookup 0.317%, top 1.219% on VDD; summed 1.543% on VDD and 1.324% on VSS | `signoff` of each level, own IR-sum check |
+| scan shift through every chain | every chain | 4 + 4 partition chains and 25 flat top chains shift | own scan check |
+| four-state reset | no control output unknown after reset | passes | own reset check |
 
 Power at TT on the workload is 135.2 mW for the whole strip (slice 19.90 mW, lookup 52.09 mW). Cell counts at synthesis against the plan's estimates: `mre_slice` 6,290 with the narrowed copy port (6,523 at freeze; about 20,000 planned), `mre_lookup` 7,887 (about 20,000). `JOB_QUEUE_DEPTH` is 16, the setting of the accepted 8 to 16 that comes nearest the planned slice size. runs/signoff.csv is written by `signoff run --record`.
 
