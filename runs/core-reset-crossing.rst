@@ -48,7 +48,7 @@ The hub lies in the top, so only the top's layout changes. The build cache of re
 
 ``2026-12-24-hub-1`` built both partitions from 02e67e4 (the release 1.2.1 sources) and the top from d73d6fe, whose hub is that of 0e8456e, in one build folder. The top reached its final stage at +21.6 ps setup at SS and +11.2 ps hold at FF in the flow's own report, with hold cells at 9.64% of its cell area. Sign-off's timing, crossing, structure and equivalence items passed on it (setup +24.6 ps at SS, hold +11.2 ps at FF). The other items were not run on this build.
 
-``2026-12-24-hub-2`` built every level from a clean clone of 3d8ee85 with an empty build folder (hub of ae2a492). The partitions' stage files, from synthesis to GDS, are the same as hub-1's (scripts/compare_builds.py), and their pictures are the same as release 1.2.1's. Once the build reached sign-off, that sign-off was stopped, and a clean clone of d0bf5c6 ran ``SIGNOFF_ARGS=--record make -j 2 signoff`` on the same build folder (54 minutes). Make rebuilt nothing there, since the two commits differ only in the testbench, the model, its cases and the documents; the dates of every stage database, GDS and view were the same before and after. ``make handoff`` and ``signoff run --release`` on every level followed.
+``2026-12-24-hub-2`` built every level from a clean clone of 3d8ee85 with an empty build folder (hub of ae2a492). The partitions' stage files, from synthesis to GDS, are the same as hub-1's (scripts/compare_builds.py), and their pictures are the same as release 1.2.1's. Once the build reached sign-off, that sign-off was stopped, and a clean clone of d0bf5c6 ran ``SIGNOFF_ARGS=--record make -j 2 signoff`` on the same build folder (54 minutes). Make rebuilt nothing there, since the two commits differ only in the testbench, the model, its cases and the documents; the dates of every stage database, GDS and view were the same before and after. ``make handoff`` (35 views in its manifest) and ``signoff run --release`` on every level followed, the partitions side by side and then the top, in 42 minutes. Each level passed under the release bars, with the lock compared and the record matched: ``mre_slice`` and ``mre_lookup`` 29 items, ``mre_top`` 30 items. The project's continuous integration passed on a clean clone of the records commit with an empty home folder (``ci: 6 passed, 0 failed``).
 
 .. list-table::
    :header-rows: 1
